@@ -24,7 +24,10 @@ Clocks and resets
      - PCIe message clock, 500 MHz (2.000 ns), asynchronous to ``clk``. Times the ``ats_inv_*`` and ``ats_cpl_*`` ports.
    * - ``rst_n``
      - in
-     - Reset, active low, asynchronous assertion. Resets both clock domains.
+     - Reset of the ``clk`` domain, active low, asynchronous assertion. South edge.
+   * - ``msg_rst_n``
+     - in
+     - Reset of the ``msg_clk`` domain, active low, asynchronous assertion. West edge, from the PCIe controller.
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in functional operation.
@@ -35,17 +38,123 @@ Clocks and resets
      - out
      - Scan chain outputs, numbered as ``scan_in``.
 
-``rst_n`` must stay low for at least 16 ns (8 periods of ``msg_clk``, 12.8 of ``clk``) with both clocks running.
-Assertion takes effect at once in both domains.
-Each domain leaves reset on the second rising edge of its own clock after ``rst_n`` rises.
-From the assertion until then, every ready output (``dma<k>_req_ready``, ``m_axi_rready``, ``ats_inv_ready``) is low, so no transfer is accepted while the logic behind it is in reset.
-A valid output that is high when reset is asserted drops at the next rising edge of its clock.
-The first transfer after reset can be offered in the first cycle after the domain leaves reset.
+Each clock domain has its own reset.
+``rst_n`` resets the ``clk`` domain: the slices, the walker and walk cache, the invalidation controller, the configuration registers and the AXI port.
+``msg_rst_n`` resets the ``msg_clk`` domain, which holds only the ATS ports.
+Either reset alone also empties both asynchronous FIFOs between the domains, the invalidation FIFO and the completion FIFO, on both sides.
+The resets may be asserted alone or together, in any order.
+Both clocks must run at their ``func`` frequencies while either reset is low.
 
-The reset also clears the registers, the walk cache, the valid bits and the miss tables.
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Periods
+   * - ``rst_n``
+     - 24 ns
+     - 19.2 of ``clk``, 12 of ``msg_clk``
+   * - ``msg_rst_n``
+     - 16 ns
+     - 12.8 of ``clk``, 8 of ``msg_clk``
+
+A reset shorter than its minimum can leave the two sides of a FIFO out of step.
+The specification, section Resets, derives both lengths.
+
+At power-up ``rst_n`` must be asserted for at least its minimum length.
+``rst_n`` alone brings every register of both domains to its reset value from any start state, except the SRAM contents, the FIFO words and the pass-through bus.
+``msg_rst_n`` alone is not enough at power-up, because it does not reset the ``clk`` domain.
+
+In the tables below, edge n is the n-th rising edge of the named clock after the reset input changes.
+An edge may be one later when the change falls within a synchronizer's setup window, so a rule that names edge n also holds at edge n+1.
+A reset "ends" when its input rises.
+
+Ports at a reset of ``rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - At the assertion
+     - After ``rst_n`` rises
+   * - ``dma<k>_req_ready``
+     - Low from ``clk`` edge 1. A request transferred at edge 1 is discarded with no response.
+     - High from ``clk`` edge 4. A request offered from the first cycle on is held by the engine and accepted when ``req_ready`` rises.
+   * - ``dma<k>_rsp_valid``
+     - Low from ``clk`` edge 1. A response transferred at edge 1 is a correct response.
+     - Low until a request is answered.
+   * - ``m_axi_rready``
+     - Low at once.
+     - High from ``clk`` edge 2.
+   * - ``m_axi_arvalid``
+     - Low from ``clk`` edge 1.
+     - Low until a walk starts.
+   * - ``ats_inv_ready``
+     - Low from ``msg_clk`` edge 2. An invalidation transferred at edge 2 or earlier and not completed is dropped, as below.
+     - High from ``msg_clk`` edge 2.
+   * - ``ats_cpl_valid``
+     - Low from ``msg_clk`` edge 3. A completion transferred at edge 3 or earlier is that of an invalidation that completed before the assertion.
+     - Low until an invalidation accepted after the reset completes.
+
+A reset of ``rst_n`` clears the registers, the walk cache, the valid bits and the miss tables, so no translation survives it.
 The SRAM contents are not cleared: an entry is used only when its valid bit (a flop) is set.
-There is one reset input, so no domain is reset alone.
-The AXI slave and the PCIe controller must be reset with the block: read transactions that are outstanding on the AXI port when ``rst_n`` is asserted must be discarded by the slave before ``rst_n`` rises, because the walker reuses their IDs.
+The top's ``clk`` logic leaves reset at ``clk`` edge 2 after ``rst_n`` rises, and each slice at edge 3, one edge later, because each slice registers its reset beside its DMA port.
+
+Every invalidation accepted on ``ats_inv_*`` whose completion has not been transferred on ``ats_cpl_*`` at the assertion is dropped.
+This covers invalidations waiting in the invalidation FIFO, the one in progress, and completions waiting in the completion FIFO or on ``ats_cpl_*``.
+Apart from the completions transferred up to ``msg_clk`` edge 3, the block sends no completion for any invalidation accepted before the assertion.
+The PCIe controller is not reset by ``rst_n``, and it must send again each invalidation whose completion it has not received.
+A resent invalidation completes as usual.
+The cache is empty after the reset, so a resent invalidation has nothing left to drop.
+
+The DMA engines and the AXI slave must be reset with ``rst_n``.
+Every request without a response at the assertion gets none.
+The AXI slave must discard every read that is outstanding on ``m_axi_*`` at the assertion before ``rst_n`` rises, because the walker reuses the same ``arid`` values after reset and would take an old beat as the answer to a new read.
+
+Ports at a reset of ``msg_rst_n``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - At the assertion
+     - After ``msg_rst_n`` rises
+   * - ``ats_inv_ready``
+     - Low at once.
+     - High from ``msg_clk`` edge 2.
+   * - ``ats_cpl_valid``
+     - Low from ``msg_clk`` edge 1.
+     - Low until an invalidation accepted after the reset completes.
+   * - DMA and AXI ports
+     - Not affected.
+     - Not affected.
+
+A reset of ``msg_rst_n`` keeps every cached translation, walk and DMA transfer.
+Every invalidation accepted on ``ats_inv_*`` whose completion has not been transferred on ``ats_cpl_*`` at the assertion is dropped, and no completion is ever sent for it:
+
+- An invalidation waiting in the invalidation FIFO is discarded and has no effect.
+- The invalidation in progress in the ``clk`` domain, if any, runs to its end, so its range is dropped from the slices and the walk cache, but its completion is discarded.
+- A completion waiting in the completion FIFO or on ``ats_cpl_*`` is discarded.
+
+Which of the waiting invalidations the controller had already taken is not seen at the ports.
+A bench therefore checks that none of them gets a completion, and not which of their ranges were dropped.
+The PCIe controller must send again each invalidation that it still needs, and the resent invalidation completes as usual.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+When both resets are low at once, the ports behave as at each reset alone, and the earlier assertion counts.
+The ``clk`` domain's ports leave reset as the table for ``rst_n`` gives, counted from the rise of ``rst_n``.
+``ats_inv_ready`` rises at ``msg_clk`` edge 2 after the later of the two rises.
+
+The first transfer after a reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A transfer may be offered in the first cycle after a domain leaves reset.
+The port accepts it when its ready rises, as the tables above give, and it is served as in normal operation.
+An invalidation accepted on ``ats_inv_*`` right after a reset reaches the ``clk`` domain two or three ``clk`` cycles after that domain's FIFO side has opened, so it completes a few cycles later than in normal operation.
 
 DMA request and response ports
 -------------------------------
@@ -296,7 +405,7 @@ On the west edge, timed to ``msg_clk``. Both are valid/ready channels.
      - Description
    * - ``valid``, ``ready``
      - in, out
-     - Handshake. ``ready`` is low while the 4-deep input FIFO is full or the domain is in reset.
+     - Handshake. ``ready`` is low while the 4-deep input FIFO is full and around either reset, as section Clocks and resets gives.
    * - ``addr[63:12]``
      - in
      - Untranslated address of the range.
@@ -419,6 +528,7 @@ Slice ports
 Every slice port is registered inside the slice.
 The top registers the walk, fill, invalidation and configuration signals once in its channel, so those paths run flop to flop.
 The DMA ports run straight from the slice to the top's north pins.
+``req_ready`` and ``rsp_valid`` each leave the slice from a register through one AND gate with the slice's reset register, so no path runs from the top's reset synchronizer to a DMA port.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +538,7 @@ The DMA ports run straight from the slice to the top's north pins.
      - Description
    * - ``clk``, ``rst_n``
      - in
-     - Clock; reset, synchronous to ``clk``, active low.
+     - Clock; reset, synchronous to ``clk``, active low. The slice registers ``rst_n`` once beside its DMA ports, and its logic resets on that register, one ``clk`` edge after ``rst_n``.
    * - ``slice_id[2:0]``
      - in
      - Slice number, tied at the top.

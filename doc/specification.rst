@@ -528,36 +528,151 @@ In ``func`` mode ``scan_en`` = 0 is set by case analysis.
 Clock-domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The only crossings are the two asynchronous FIFOs and the reset synchronizers.
-Every path between ``clk`` and ``msg_clk`` flops gets ``set_max_delay -ignore_clock_latency`` of 1,000 ps and ``set_false_path -hold``.
-The bound keeps the skew between Gray pointer bits under one period of the faster clock (1,250 ps), and the FIFO data is stable for at least two destination cycles before the pointer that publishes it arrives.
-``rst_n`` is an asynchronous input and gets the same kind of bound to the synchronizer flops.
+The only crossings are the two asynchronous FIFOs, the two reset inputs and the two synchronizers of the FIFO resets (section Resets).
+Every path between ``clk`` and ``msg_clk`` flops gets ``set_max_delay -ignore_clock_latency`` of 1,250 ps, one period of the faster clock, and ``set_false_path -hold``.
+The bound keeps the skew between Gray pointer bits under one period of the faster clock, and the FIFO data is stable for at least two destination cycles before the pointer that publishes it arrives.
+``rst_n`` and ``msg_rst_n`` are asynchronous inputs.
+Each gets a bound of one period of its own clock from the pin to its synchronizers, and no hold check.
 
 Resets
 ~~~~~~
 
-``rst_n`` is the only reset input, active low, asynchronous at the top's pin.
-One ``atc_reset_sync`` for each clock domain asserts its reset at once and releases it on the second rising edge of its own clock.
-Those synchronizer flops are the only flops with an asynchronous reset, because no ASAP7 scan flop has one.
+Each clock domain has its own reset input, active low and asynchronous at the top's pin.
+``rst_n`` (south edge) resets the ``clk`` domain and ``msg_rst_n`` (west edge, from the PCIe controller) the ``msg_clk`` domain.
+The ports' behaviour at each reset is given in the interface, section Clocks and resets.
+This section gives the structure behind it.
+
+.. list-table:: Reset synchronizers in the top
+   :header-rows: 1
+
+   * - Instance
+     - Module, clock
+     - Input
+     - Output and use
+   * - ``u_core_reset_sync``
+     - ``atc_reset_sync``, ``clk``
+     - ``rst_n``
+     - ``core_rst_n``: every ``clk`` register of the top, and each slice's ``rst_n``
+   * - ``u_message_reset_sync``
+     - ``atc_reset_sync``, ``msg_clk``
+     - ``msg_rst_n``
+     - ``message_rst_n``: the ``msg_clk`` side of both FIFOs and ``ats_cpl_*``
+   * - ``u_core_reset_message_sync``
+     - ``atc_sync``, ``msg_clk``
+     - ``rst_n``
+     - ``message_core_rst_n``: ``rst_n`` seen in the ``msg_clk`` domain
+   * - ``u_fifo_core_sync``
+     - ``atc_sync``, ``clk``
+     - ``message_fifo_open_q``
+     - ``core_fifo_open``: opens the ``clk`` side of both FIFOs
+   * - ``u_fifo_message_sync``
+     - ``atc_sync``, ``msg_clk``
+     - ``core_fifo_open``
+     - ``message_fifo_closed_n``: lets the ``msg_clk`` side's pointers reset
+
+An ``atc_reset_sync`` asserts its output at once and releases it on the second rising edge of its clock.
+Its two flops are the only ones with an asynchronous reset, because no ASAP7 scan flop has one.
+An ``atc_sync`` is a plain two-flop synchronizer, so it asserts and releases on its clock's edges.
 Every other flop resets synchronously.
-The ``clk`` domain's synchronized reset drives every slice's ``rst_n`` and the top's ``clk`` flops through a buffer tree with no register stage, so its assertion reaches the ready outputs at once.
-Each slice's ``rst_n`` is synchronous to ``clk``.
 
-Every ready output (``req_ready`` of each slice, ``m_axi_rready``, ``ats_inv_ready``) is ANDed with its domain's synchronized reset, so it is low from the assertion until the domain leaves reset, and no port accepts a transfer while the logic behind it is in reset.
-Valid outputs are flops and drop at the first clock edge after the assertion.
-Reset clears the registers, valid bits, large-page flags, miss tables, pools, FIFOs, walk slots and walk cache.
-The SRAM contents are not cleared.
+Slices
+^^^^^^
 
-No domain can be reset alone, because there is one reset input.
-The two domains leave reset at different times, ``clk`` 1.25 to 2.5 ns and ``msg_clk`` 2 to 4 ns after ``rst_n`` rises.
-An invalidation written into the message FIFO before the ``clk`` domain leaves reset waits there and is taken once it has.
+``core_rst_n`` reaches each slice's ``rst_n`` pin through a buffer spine along the central channel.
+The slice registers it once in ``local_rst_n``, placed beside its DMA ports, and every register of the slice resets on ``local_rst_n``.
+``req_ready`` is ``req_ready_q`` AND ``local_rst_n``, and ``rsp_valid`` is the response queue's output register AND ``local_rst_n``.
+Both therefore fall one ``clk`` edge after the assertion reaches the slice, and the slice's logic resets at the edge after that.
+A request transferred at the edge where ``req_ready`` falls enters a slice that is not yet in reset, and the reset discards it one edge later.
+No transfer is accepted at an edge where the slice's logic is in reset.
+The slice leaves reset one ``clk`` edge after the top's ``clk`` logic.
+``req_ready_q`` is computed first at that edge, so ``req_ready`` rises one edge later, at ``clk`` edge 4 after ``rst_n`` rises.
 
-The minimum reset length is 16 ns, with both clocks running at their ``func`` frequencies.
-The block itself needs two edges of each clock while ``rst_n`` is low, one for the assertion to pass the reset tree (planned under one ``clk`` period) and one for the synchronous resets to act.
-For ``msg_clk`` that is 4 ns.
-The 16 ns (8 ``msg_clk`` periods) leaves the remainder to the PCIe controller and the AXI slave, which are reset with the block.
-The AXI slave must discard every read outstanding at the assertion before ``rst_n`` rises, because after reset the walker reuses the same ``arid`` values and would take an old beat as the answer to a new read.
-The integration notes repeat this requirement.
+The reset spine ends at ``local_rst_n``, so it is a register-to-register path of one ``clk`` period.
+Before this register the spine ran through the slice's AND gate to the DMA port within the port's 500 ps budget, and flat timing read -21.9 ps on that path (finding L5).
+``m_axi_rready`` is still ``core_rst_n`` itself, a path inside the top.
+
+FIFO resets
+^^^^^^^^^^^
+
+Either reset empties both asynchronous FIFOs, on both sides.
+Each side is first closed, so that its handshakes stop, and its pointers are reset only once the other side is closed too.
+A pointer that jumps to zero changes several Gray bits at once, and the other side must not sample it while it is open.
+A FIFO side that stays in a running domain also closes and opens only on its own clock's edges, so its logic never sees an asynchronous change.
+
+- ``message_fifo_open`` is ``message_rst_n`` AND ``message_core_rst_n``. It closes the ``msg_clk`` side: ``ats_inv_ready`` is low and the ``ats_cpl_valid`` register resets while it is low.
+- ``message_fifo_open_q`` is a register of it, the one signal that crosses to ``clk``.
+- ``core_fifo_open`` closes the ``clk`` side and resets its pointers and synchronizers. The invalidation FIFO shows no word to the controller, and the completion FIFO takes none.
+- ``message_fifo_closed_n`` is ``core_fifo_open`` seen in ``msg_clk``. The ``msg_clk`` side's pointers and synchronizers reset while both ``message_fifo_open`` and ``message_fifo_closed_n`` are low.
+
+On release, the ``msg_clk`` side opens first, with its pointers at zero, and the ``clk`` side opens two or three ``clk`` edges later.
+An invalidation written in between waits in the FIFO.
+
+Invalidation controller
+^^^^^^^^^^^^^^^^^^^^^^^
+
+``rst_n`` resets the controller with the rest of the ``clk`` domain, so an invalidation in progress stops, and the slices and the walk cache are cleared with it.
+While the controller is in reset it takes no word, but the invalidation FIFO's ``clk`` side still pops the words that it shows until ``core_fifo_open`` falls, and they are lost.
+
+At ``msg_rst_n`` alone the controller keeps running.
+When ``core_fifo_open`` is low while an invalidation is in progress, the controller sets ``completion_drop``.
+That invalidation then runs to its end in the slices and the walk cache, and the controller finishes it without writing a completion.
+``CNT_INVALIDATIONS`` counts only completions written, so a dropped one is not counted.
+
+Minimum lengths
+^^^^^^^^^^^^^^^
+
+A two-flop synchronizer passes a change in at most three periods of its clock: up to one period to its first sampling edge, one more when that edge falls within the setup window, and one for the second flop.
+The minimum lengths follow from the longest chain of synchronizers that each reset must pass before every register it clears has reset.
+Both clocks must run at their ``func`` frequencies throughout.
+
+.. list-table:: ``rst_n`` alone, from its assertion
+   :header-rows: 1
+
+   * - Step
+     - Latest (ns)
+   * - ``u_core_reset_message_sync`` closes the ``msg_clk`` side, 3 periods of 2.0 ns
+     - 6.0
+   * - ``message_fifo_open_q``, 1 period
+     - 8.0
+   * - ``u_fifo_core_sync`` closes the ``clk`` side, 3 periods of 1.25 ns
+     - 11.75
+   * - ``clk`` side pointers reset, 1 period
+     - 13.0
+   * - ``u_fifo_message_sync``, 3 periods of 2.0 ns
+     - 17.75
+   * - ``msg_clk`` side pointers reset, 1 period
+     - 19.75
+
+The ``clk`` domain's own registers reset within three ``clk`` edges (3.75 ns): the top's at edge 1 or 2, the slices' one edge later.
+The minimum length of ``rst_n`` is 24 ns, which leaves 4.25 ns beyond the chain.
+
+.. list-table:: ``msg_rst_n`` alone, from its assertion
+   :header-rows: 1
+
+   * - Step
+     - Latest (ns)
+   * - ``message_fifo_open`` falls at once, ``message_fifo_open_q`` at the next edge, 1 period of 2.0 ns
+     - 2.0
+   * - ``u_fifo_core_sync`` closes the ``clk`` side, 3 periods of 1.25 ns
+     - 5.75
+   * - ``clk`` side pointers reset, 1 period
+     - 7.0
+   * - ``u_fifo_message_sync``, 3 periods of 2.0 ns
+     - 11.75
+   * - ``msg_clk`` side pointers reset, 1 period
+     - 13.75
+
+The minimum length of ``msg_rst_n`` is 16 ns (8 ``msg_clk`` periods), which leaves 2.25 ns beyond the chain.
+When both resets are low together, the chain is that of ``msg_rst_n`` from the earlier assertion, and both minimum lengths still apply.
+The AXI slave's discard of outstanding reads must also end before ``rst_n`` rises, and the integration notes state it.
+
+Start state
+^^^^^^^^^^^
+
+``rst_n`` alone resets every control register of both domains: the ``msg_clk`` side of the FIFOs and ``ats_cpl_valid`` follow through ``message_core_rst_n``.
+So a reset of ``rst_n`` at its minimum length brings the block to its reset state from any start state.
+The SRAM contents, the FIFO words, the pass-through bus and the data registers that a valid bit qualifies are not reset.
+``msg_rst_n`` alone resets the ``msg_clk`` domain and both FIFOs, but not the ``clk`` domain.
 
 Scan
 ----
@@ -583,7 +698,8 @@ The top has four chains of its own.
 
 Each chain holds flops of one clock only, so no chain crosses between clocks.
 A chain never ends on a synchronizer's first stage.
-The reset synchronizer flops are not on a chain, and ``rst_n`` is held high during shift.
+The synchronizer flops (``atc_reset_sync`` and ``atc_sync``) are not on a chain, and ``rst_n`` and ``msg_rst_n`` are held high during shift.
+Each slice's ``local_rst_n`` is an ordinary scan flop.
 Clock gates are ``ICGx1_ASAP7_75t_R`` behind ``atc_clock_gate``, with SE on ``scan_en``.
 The scan ports stand in the RTL of both levels, with the outputs tied low until the chains are stitched.
 The flops are swapped for scan flops after the floorplan and stitched by location after a first global placement.
