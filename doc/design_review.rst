@@ -4,6 +4,8 @@ Design review
 The plan in the specification was reviewed before any RTL was written.
 The review worked concrete cases through it in three areas: ordinary operation, limits and errors and mode changes, and the budgets.
 Findings R1 to R11 come from that round, and E1 to E4 from a second round on the settled plan.
+Findings T1 to T9 come from working the reset cases through the specification after the single reset was split into one reset for each clock domain.
+They were worked by the specification's author, and a review of the reset rules by an engineer who had no part in them is still to be done.
 Every finding is fixed in the specification, and no requirement was eased.
 A finding is closed when the test or run named here shows it, and the specification's review table keeps that state.
 
@@ -94,3 +96,48 @@ It is medium when a target is missed but the layout or grid plan recovers it wit
      - medium
      - The canonical check applies to types 0 to 2 only.
      - ``test=config``
+   * - T1
+     - ``rst_n`` alone while a completion waits in the completion FIFO or on ``ats_cpl_*``. The PCIe controller keeps running. The specification did not say whether that completion is still sent, so the controller could wait for it without end, or resend the invalidation and get two completions for one ``itag``.
+     - high
+     - A waiting completion is either transferred by ``msg_clk`` edge 3 after the assertion or dropped. A transferred one belongs to an invalidation that completed before the reset. The PCIe controller resends every invalidation whose completion it has not received, and no completion of an earlier one can follow the resend.
+     - ``test=reset_inval``
+   * - T2
+     - ``msg_clk`` stops while ``msg_rst_n`` is low, as a PCIe controller may do in its own reset. ``message_fifo_open_q`` never falls, the ``clk`` side of the FIFOs never closes, a completion written there survives, and the ``msg_clk`` side opens with pointers that were never reset and sends an old completion.
+     - high
+     - No RTL change. Both clocks must run at their ``func`` frequencies while either reset is low, for at least its minimum length. The interface and the integration notes state it.
+     - none in the bench, which cannot show a stopped clock to be safe; integration requirement
+   * - T3
+     - The bench and the four-state reset check hold reset for 16 ns, below the 24 ns minimum of ``rst_n``. The chain to the ``msg_clk`` pointer reset takes up to 19.75 ns, so those runs pass only because no synchronizer goes metastable in simulation, and they say nothing of the minimum.
+     - high
+     - Every reset run uses the specification's lengths: ``rst_n`` 24 ns and ``msg_rst_n`` 16 ns, alone and together.
+     - ``test=reset_minimum``, ``make check-reset-x`` at 24 ns
+   * - T4
+     - ``rst_n`` is asserted one cycle after ``msg_rst_n`` rises, while the FIFOs are still opening. The specification did not say whether a reset may start during the other domain's release.
+     - medium
+     - A reset may be asserted at any time, also during the other domain's release, and each assertion must last its own minimum length. Every close signal is a chain of synchronizers that only follows its inputs, so a new assertion closes the FIFO sides again from any point of the release.
+     - ``test=reset_minimum``, with the second reset at each ``clk`` cycle of the first one's release
+   * - T5
+     - ``rst_n`` alone in mid-traffic on the DMA ports, with walks outstanding on AXI. With the slice's reset register, ``req_ready`` can still be high at ``clk`` edge 1 after the assertion, where the old specification had it low at once.
+     - medium
+     - A request transferred at edge 1 enters a slice that is not yet in reset and is discarded one edge later, with no response. The DMA engines and the AXI slave are reset with ``rst_n``, and the AXI slave discards outstanding reads before ``rst_n`` rises (E2).
+     - ``test=reset_core_traffic``
+   * - T6
+     - ``msg_rst_n`` alone with an invalidation queued, one in progress and a completion queued. Which queued invalidations the controller had taken is not seen at the ports, so a bench that expects each range kept or dropped fails either way.
+     - medium
+     - The specification gives the outcome for each place, says which of them a bench can see, and has the bench check only that no completion of an earlier invalidation appears, that every resent one completes, and that ``CNT_INVALIDATIONS`` does not count a dropped completion.
+     - ``test=reset_inval``
+   * - T7
+     - A reset in each cycle of a FIFO transfer between the clocks: an invalidation word whose write pointer is in the ``clk`` synchronizer, and a completion whose pointer is in the ``msg_clk`` synchronizer.
+     - medium
+     - Each reset drops the transfer or lets it finish as the interface gives: an invalidation is discarded or runs without a completion, and a completion is transferred by ``msg_clk`` edge 3 of a ``rst_n`` assertion or dropped. No completion appears twice or for an unknown ``itag``, and nothing hangs.
+     - ``test=reset_crossing``, the assertion swept over every ``clk`` and ``msg_clk`` cycle of both crossings, for each reset alone
+   * - T8
+     - An access offered in the first cycle after each reset ends: a DMA request after ``rst_n`` and an invalidation after ``msg_rst_n`` and after ``rst_n``. The slices now leave reset one edge after the top.
+     - low
+     - ``dma<k>_req_ready`` rises at ``clk`` edge 4 after ``rst_n`` rises and ``ats_inv_ready`` at ``msg_clk`` edge 2. An offer held from the first cycle is accepted then and served as usual.
+     - ``test=reset_first_access``
+   * - T9
+     - ``msg_rst_n`` alone in mid-traffic on the DMA ports, with walks outstanding on AXI and configuration accesses on slice 0.
+     - medium
+     - The ``clk`` domain is not reset: no request, response, walk or register value is lost, and hits continue.
+     - ``test=reset_message_traffic``

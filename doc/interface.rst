@@ -42,8 +42,9 @@ Each clock domain has its own reset.
 ``rst_n`` resets the ``clk`` domain: the slices, the walker and walk cache, the invalidation controller, the configuration registers and the AXI port.
 ``msg_rst_n`` resets the ``msg_clk`` domain, which holds only the ATS ports.
 Either reset alone also empties both asynchronous FIFOs between the domains, the invalidation FIFO and the completion FIFO, on both sides.
-The resets may be asserted alone or together, in any order.
-Both clocks must run at their ``func`` frequencies while either reset is low.
+The resets may be asserted alone or together, in any order, and at any time, also while the other domain is leaving reset.
+Each assertion must last its own minimum length.
+Both clocks must run at their ``func`` frequencies while either reset is low; in particular ``msg_clk`` must not stop during ``msg_rst_n``.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -103,6 +104,7 @@ The top's ``clk`` logic leaves reset at ``clk`` edge 2 after ``rst_n`` rises, an
 
 Every invalidation accepted on ``ats_inv_*`` whose completion has not been transferred on ``ats_cpl_*`` at the assertion is dropped.
 This covers invalidations waiting in the invalidation FIFO, the one in progress, and completions waiting in the completion FIFO or on ``ats_cpl_*``.
+A completion that waits at the assertion is either transferred by ``msg_clk`` edge 3 or dropped, and which one happens depends on where it is in the crossing.
 Apart from the completions transferred up to ``msg_clk`` edge 3, the block sends no completion for any invalidation accepted before the assertion.
 The PCIe controller is not reset by ``rst_n``, and it must send again each invalidation whose completion it has not received.
 A resent invalidation completes as usual.
