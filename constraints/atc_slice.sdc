@@ -62,11 +62,9 @@ set_max_fanout 32 [current_design]
 # fan-out to eight slices 40 ps, skew 30 ps, about 430 ps of a 700 ps budget.
 # DMA ports meet the top's pins: the top's port budget (450 ps in, 500 ps
 # out) plus 200 ps for about 150 um of M7 from the north edge.
-# rst_n reaches req_ready through one AND gate inside the slice, so its
-# budget and req_ready's must leave room for that gate in one cycle: rst_n
-# meets a copy of the top's reset register beside the slice pin (about
-# 120 ps), with a budget of 300 ps; 1250 - 35 - 300 - 700 leaves 215 ps for
-# the input driver, the port buffers and the gate.
+# rst_n comes from the top's reset synchronizer in the central channel over a
+# buffer spine, and ends at the slice's reset register, so it takes the
+# broadcast budget. req_ready and rsp_valid start at registers.
 # Inside the slice a port path is a port buffer, up to 130 um of wire and
 # the port register, about 200 ps, against at least 515 ps.
 source /opt/signoff/sdc.tcl
@@ -92,12 +90,8 @@ set dma_outputs [get_ports {req_ready rsp_valid rsp_pa rsp_size rsp_fault rsp_ca
 set_output_delay {*}$outside -max 700 $dma_outputs
 set_output_delay {*}$outside -min 0 $dma_outputs
 
-# Reset, from a register beside the slice
-set_input_delay {*}$outside -max 300 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
-
-# Broadcast inputs: fills, invalidations, slice number and scan
-set broadcast_inputs [get_ports {fill_valid fill_slice fill_entry fill_ppn fill_size fill_w fill_x fill_fault fill_cause inv_valid inv_seq inv_addr inv_s inv_pasid inv_global slice_id scan_en scan_in}]
+# Broadcast inputs: reset, fills, invalidations, slice number and scan
+set broadcast_inputs [get_ports {rst_n fill_valid fill_slice fill_entry fill_ppn fill_size fill_w fill_x fill_fault fill_cause inv_valid inv_seq inv_addr inv_s inv_pasid inv_global slice_id scan_en scan_in}]
 set_input_delay {*}$outside -max 700 $broadcast_inputs
 set_input_delay {*}$outside -min 0 $broadcast_inputs
 

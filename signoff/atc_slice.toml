@@ -67,6 +67,12 @@ against = "mean"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+[[timing.port]]                # reset from the top's synchronizer over the spine, ending at the slice's reset register
+name = "rst_n"
+input_ns = [0.0, 0.700]
+against = "mean"
+driver = "BUFx4_ASAP7_75t_R"
+
 [[timing.port]]                # strap pins, tied at the top
 name = "slice_id*"
 input_ns = [0.0, 0.700]
