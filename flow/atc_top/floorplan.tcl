@@ -117,8 +117,8 @@ set middle_half 28.0
 set middle_low [expr {$middle - $middle_half}]
 set middle_high [expr {$middle + $middle_half}]
 
-# ATS ports and the message clock, west edge on M6
-set ats_buses {ats_inv_valid ats_inv_ready ats_inv_addr ats_inv_s ats_inv_pasid ats_inv_global ats_inv_itag msg_clk ats_cpl_valid ats_cpl_ready ats_cpl_itag}
+# ATS ports, the message clock and its reset, west edge on M6
+set ats_buses {ats_inv_valid ats_inv_ready ats_inv_addr ats_inv_s ats_inv_pasid ats_inv_global ats_inv_itag msg_clk msg_rst_n ats_cpl_valid ats_cpl_ready ats_cpl_itag}
 atc_spread_pins [atc_expand $block $ats_buses] west M6 $middle_low $middle_high
 
 # AXI read master, east edge on M6
@@ -218,7 +218,8 @@ set middle_boxes [list \
   [list [expr {$centre_x - $central_reach}] $central_y1 [expr {$centre_x + $central_reach}] $central_y2] \
   [list $channel_x1 [expr {$middle - $vertical_reach}] $channel_x2 [expr {$middle + $vertical_reach}]]]
 atc_region middle $middle_boxes {u_walker. u_inv_ctrl. u_cfg_regs. \
-  u_inv_fifo.read_ u_inv_fifo.u_write_gray_sync. u_cpl_fifo.write_ u_cpl_fifo.words u_cpl_fifo.u_read_gray_sync.}
+  u_inv_fifo.read_ u_inv_fifo.u_write_gray_sync. u_cpl_fifo.write_ u_cpl_fifo.words u_cpl_fifo.u_read_gray_sync. \
+  u_fifo_core_sync.}
 
 # Core reset synchronizer where the two channels cross, so that its reset reaches
 # every corner of the die and m_axi_rready within a cycle
@@ -229,7 +230,8 @@ atc_region reset [list [list $channel_x1 $central_y1 $channel_x2 $central_y2]] {
 lassign [dict get $geometry channels west] west_x1 - west_x2 -
 atc_region west [list [list $west_x1 $middle_low $west_x2 $middle_high]] \
   {u_inv_fifo.write_ u_inv_fifo.words u_inv_fifo.u_read_gray_sync. u_cpl_fifo.read_ \
-  u_cpl_fifo.u_write_gray_sync. u_message_reset_sync. ats_cpl_}
+  u_cpl_fifo.u_write_gray_sync. u_message_reset_sync. u_core_reset_message_sync. u_fifo_message_sync. \
+  message_fifo_open_q ats_cpl_}
 
 # AXI interface flops in the east margin beside the AXI ports
 lassign [dict get $geometry channels east] east_x1 - east_x2 -
