@@ -120,18 +120,28 @@ if {$mode eq "flow"} {
     set_false_path -from [get_ports scan_en] -to [get_clocks msg_clk]
 }
 
-# Asynchronous reset
-# rst_n reaches only the two reset synchronizers, whose release is retimed to each clock.
-# Its assertion must reach both within one core clock period.
-# The zero input delay only names a clock for the port; the bound below times it.
+# Asynchronous resets, one for each clock domain
+# rst_n reaches the clk reset synchronizer and the msg_clk synchronizer that tells the
+# message side of the FIFOs about it. Its assertion must reach both within one core
+# clock period. The zero input delay only names a clock for the port; the bound below
+# times it.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 # Bound from the pin to both synchronizers
 set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 # Hold does not apply to an asynchronous input.
 set_false_path -hold -from [get_ports rst_n]
 
+# msg_rst_n comes from the PCIe controller and reaches only the msg_clk reset
+# synchronizer. Its assertion must reach it within one message clock period.
+set_input_delay {*}$message_clock 0 [get_ports msg_rst_n]
+# Bound from the pin to the synchronizer
+set_max_delay $msg_clk_period -ignore_clock_latency -from [get_ports msg_rst_n]
+# Hold does not apply to an asynchronous input.
+set_false_path -hold -from [get_ports msg_rst_n]
+
 # Clock-domain crossings
-# Only the two asynchronous FIFOs cross between clk and msg_clk. Each crossing is
+# Only the two asynchronous FIFOs and their reset handshake cross between clk and
+# msg_clk. Each crossing is
 # bounded by the faster clock's period, less than the two destination cycles that
 # the synchronizers take, so a Gray pointer changes one bit per sample and a word
 # is settled before the pointer that shows it arrives. The clocks are asynchronous,
@@ -183,3 +193,16 @@ set_max_delay $crossing_bound -ignore_clock_latency \
     -from [crossing_cells u_cpl_fifo/words*] -to [get_clocks msg_clk]
 # Completion FIFO: no hold relation for the words
 set_false_path -hold -from [crossing_cells u_cpl_fifo/words*] -to [get_clocks msg_clk]
+
+# FIFO reset handshake, msg_clk to clk: the message side's closing into the clk synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency \
+    -from [crossing_cells message_fifo_open_q*] -to [crossing_cells u_fifo_core_sync/stage1*]
+# FIFO reset handshake: no hold relation for the message side's closing
+set_false_path -hold \
+    -from [crossing_cells message_fifo_open_q*] -to [crossing_cells u_fifo_core_sync/stage1*]
+# FIFO reset handshake, clk to msg_clk: the clk side's closing into the msg_clk synchronizer
+set_max_delay $crossing_bound -ignore_clock_latency \
+    -from [crossing_cells u_fifo_core_sync/sync_out*] -to [crossing_cells u_fifo_message_sync/stage1*]
+# FIFO reset handshake: no hold relation for the clk side's closing
+set_false_path -hold \
+    -from [crossing_cells u_fifo_core_sync/sync_out*] -to [crossing_cells u_fifo_message_sync/stage1*]

@@ -50,6 +50,11 @@ name = "rst_n"
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_R"
 
+[[timing.port]]                # asynchronous reset of the msg_clk domain: bounded by set_max_delay in the SDC
+name = "msg_rst_n"
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+
 # The functional budgets again in shift mode, where the ports still switch
 [[timing.port]]
 name = "dma*"
@@ -101,9 +106,27 @@ reason = "Gray-coded pointers of the two asynchronous FIFOs, each bit through a 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_sync.rst_n_sync", "u_core_reset_sync.stage1", "u_message_reset_sync.rst_n_sync", "u_message_reset_sync.stage1"]
+to = ["u_core_reset_sync.rst_n_sync", "u_core_reset_sync.stage1"]
 modes = ["func"]
-reason = "rst_n is asserted asynchronously and released through one reset synchronizer for clk and one for msg_clk"
+reason = "rst_n resets the clk domain: asserted asynchronously, released through the clk reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["msg_rst_n"]
+to = ["u_message_reset_sync.rst_n_sync", "u_message_reset_sync.stage1"]
+modes = ["func"]
+reason = "msg_rst_n resets the msg_clk domain: asserted asynchronously, released through the msg_clk reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset_message_sync.stage1"]
+reason = "rst_n seen in msg_clk through a two-flop synchronizer, which closes the message side of both FIFOs on msg_clk edges (specification, section Resets)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["message_fifo_open_q", "u_fifo_core_sync.sync_out"]
+reason = "FIFO reset handshake: the message side's closing into clk, and the clk side's closing back into msg_clk, each one register through a two-flop synchronizer (specification, section Resets)"
 
 [[crossing]]
 scheme = "qualified"
