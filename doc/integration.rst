@@ -29,22 +29,49 @@ Clocks
      - 60 ps / 8 ps
      - asynchronous to ``clk``
 
-Both clocks must run whenever ``rst_n`` is low and whenever a port is in use.
+Both clocks must run at their ``func`` frequencies whenever either reset is low and whenever a port is in use.
+``msg_clk`` must not stop while ``msg_rst_n`` is low, because the block empties the FIFOs between the clocks with edges of both.
 ``msg_clk`` times only the ``ats_inv_*`` and ``ats_cpl_*`` ports.
 The block has no divided or generated clock at its ports.
 
 Resets
 ------
 
-``rst_n`` is the only reset, active low.
-Its assertion may be asynchronous to both clocks, and the block synchronizes its release in each domain.
-It must stay low for at least 16 ns with both clocks running at their ``func`` frequencies.
-During ``shift`` it must be held high.
-The behaviour of the ports around reset is given in the interface, section Clocks and resets.
+The block has one reset for each clock domain, both active low.
 
-The PCIe controller and the AXI slave must be reset with the block, by the same reset or one that covers it.
-The AXI slave must discard every read that is outstanding on ``m_axi_*`` when ``rst_n`` is asserted, and return none of their beats after ``rst_n`` rises.
-After reset the walker reuses the same ``arid`` values, and it would take an old beat as the answer to a new read.
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Edge
+     - Domain
+     - Minimum low time
+     - Driven by
+   * - ``rst_n``
+     - south
+     - ``clk``: slices, walker, invalidation controller, registers, AXI port
+     - 24 ns
+     - the chip's reset, with the DMA engines and the AXI slave
+   * - ``msg_rst_n``
+     - west
+     - ``msg_clk``: the ATS ports
+     - 16 ns
+     - the PCIe controller
+
+The assertion of either reset may be asynchronous to both clocks, and the block synchronizes each release to its own clock.
+Either reset alone also empties both FIFOs between the clocks.
+The resets may be asserted alone or together, at any time, and each assertion must last its own minimum length with both clocks running.
+At power-up ``rst_n`` must be asserted, because ``msg_rst_n`` alone does not reset the ``clk`` domain.
+During ``shift`` both must be held high.
+The behaviour of the ports at each reset is given in the interface, section Clocks and resets, and the specification, section Resets, derives the minimum lengths.
+
+The DMA engines and the AXI slave must be reset with ``rst_n``.
+A request without a response at the assertion of ``rst_n`` gets none.
+
+The PCIe controller is reset by ``msg_rst_n`` and not by ``rst_n``.
+At a reset of either domain the block drops every invalidation whose completion has not been transferred on ``ats_cpl_*``, and sends no completion for it afterwards.
+The PCIe controller must send each such invalidation again after ``ats_inv_ready`` rises, if it still needs it.
+A reset of ``msg_rst_n`` alone keeps every cached translation, and a reset of ``rst_n`` drops them all.
 
 AXI slave
 ---------
@@ -52,7 +79,13 @@ AXI slave
 The block only reads, with single 8-byte beats (``arlen`` = 0, ``arsize`` = 3, ``arburst`` = INCR).
 At most eight reads are outstanding, one for each ``arid``.
 Beats of different IDs may return in any order.
-``m_axi_rready`` is high whenever the block is out of reset.
+``m_axi_rready`` is high whenever the ``clk`` domain is out of reset.
+
+The AXI slave must be reset with ``rst_n``, by the same reset or one that covers it.
+It must discard every read that is outstanding on ``m_axi_*`` when ``rst_n`` is asserted, and return none of their beats after ``rst_n`` rises.
+After reset the walker reuses the same ``arid`` values, and it would take an old beat as the answer to a new read.
+``m_axi_rready`` is low from the assertion of ``rst_n`` until the second rising edge of ``clk`` after it rises.
+``msg_rst_n`` has no effect on the AXI port, and walks continue through it.
 
 Port timing budgets
 -------------------
@@ -105,7 +138,7 @@ Signals are routed on M1 to M7, and M8 and M9 carry the supply only.
      - ``dma0_*`` to ``dma7_*``, in slice order west to east, each port above its slice's column
      - the eight DMA engines
    * - West
-     - ``ats_inv_*``, ``ats_cpl_*``, ``msg_clk``, ``pt_in[575:0]``
+     - ``ats_inv_*``, ``ats_cpl_*``, ``msg_clk``, ``msg_rst_n``, ``pt_in[575:0]``
      - the PCIe controller
    * - East
      - ``pt_out[575:0]``, ``m_axi_*``
@@ -148,7 +181,7 @@ The block has 36 scan chains, shifted at 100 MHz with ``scan_en`` = 1 and both c
 
 Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 ``scan_en`` must be 0 in functional operation.
-The reset synchronizers are not on a chain, so ``rst_n`` is held high during shift.
+The synchronizers are not on a chain, so ``rst_n`` and ``msg_rst_n`` are held high during shift.
 
 Hand-off views
 --------------
