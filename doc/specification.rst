@@ -556,7 +556,7 @@ This section gives the structure behind it.
    * - ``u_message_reset_sync``
      - ``atc_reset_sync``, ``msg_clk``
      - ``msg_rst_n``
-     - ``message_rst_n``: the ``msg_clk`` side of both FIFOs and ``ats_cpl_*``
+     - ``message_rst_n``: with ``message_core_rst_n``, closes the ``msg_clk`` side of both FIFOs and resets ``ats_cpl_valid``
    * - ``u_core_reset_message_sync``
      - ``atc_sync``, ``msg_clk``
      - ``rst_n``
@@ -1230,7 +1230,7 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
    * - L5 the reset path through each slice's ``req_ready`` to the DMA ports reads -21.9 ps in flat timing at SS against +57.2 ps through the slice views
      - Slice port budgets
      - ``make flat-timing``
-     - open: the port budget counts from the mean clock arrival, which the slice flops move in the flat session
+     - fixed in RTL by the slice's reset register ``local_rst_n`` (section Resets), so the spine ends at a register. Placed slice at SS with ideal clocks: ``rst_n`` to ``local_rst_n`` +454.5 ps, ``local_rst_n`` to ``req_ready`` +258.0 ps. Placed top on the new slice views: spine to the slices' ``rst_n`` +607.0 ps worst, ``dma<k>_req_ready`` +190.7 ps worst, each from a slice register. Flat timing of a routed top is not rerun yet
    * - L6 sign-off's drop analysis loads each slice at its centre: 72% of a slice's current enters through the two of its 24 via rows nearest its centre row
      - Power and IR drop
      - ``signoff`` ir of the top
