@@ -1,0 +1,22 @@
+date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,drc_deck,die_um2,cell_um2,util_pct,from,record
+2026-12-23 03:42,5a9296f,atc_slice,synthesis,MT_ENTRIES 16,3.0,not recorded,not recorded,n/a,n/a,not run,n/a,not recorded,n/a,runs/mt_entries.rst,runs/mt_entries.rst
+2026-12-23 04:10,71a0340,atc_slice,synthesis,MT_ENTRIES 20,-18.0,not recorded,not recorded,n/a,n/a,not run,n/a,not recorded,n/a,runs/mt_entries.rst,runs/mt_entries.rst
+2026-12-23 04:10,71a0340,atc_slice,synthesis,MT_ENTRIES 22,6.0,not recorded,not recorded,n/a,n/a,not run,n/a,not recorded,n/a,runs/mt_entries.rst,runs/mt_entries.rst
+2026-12-23 04:10,71a0340,atc_slice,synthesis,MT_ENTRIES 23,1.0,not recorded,not recorded,n/a,n/a,not run,n/a,not recorded,n/a,runs/mt_entries.rst,runs/mt_entries.rst
+2026-12-23 04:28,3da7b50,atc_slice,placement,utilization FAIL (own check),112.5,0.0,not recorded,n/a,n/a,not run,not recorded,4567.6,57.51,runs/atc_slice_place_paths.txt at 3da7b50; runs/atc_slice_outline.rst,runs/atc_slice_outline.rst
+2026-12-23 04:51,f5e9a79,atc_top,placement,not run,-122.5,-616.3,5.2,n/a,n/a,not run,201720.8,not recorded,not recorded,runs/atc_top_place_paths.txt at f5e9a79,runs/records/walker_pipeline.rst
+2026-12-23 05:05,cde16d2,atc_slice,placement,utilization PASS (own check),107.1,0.0,not recorded,n/a,n/a,not run,20323.4,not recorded,51.69,runs/atc_slice_place_paths.txt at cde16d2; runs/atc_slice_outline.rst,runs/atc_slice_outline.rst
+2026-12-23 05:46,ed84706,atc_top,placement,not run,56.0,0.0,5.2,n/a,n/a,not run,201720.8,not recorded,not recorded,runs/atc_top_place_paths.txt at ed84706,runs/records/walker_pipeline.rst
+2026-12-23 06:09,953f79b,atc_top,RTL bench,bench 11 of 12 (pool FAIL),n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,message of 953f79b,runs/records/pool_credit.rst
+2026-12-23 06:54,124d04b,atc_top,sign-off of the routed top (electrical slack clocks),PARTIAL,25.0,0.0,9.5,not recorded,not recorded,not run,not recorded,not recorded,not recorded,so_timing.log,runs/records/dma_pins.rst
+2026-12-23 06:56,574f60c,atc_top,RTL bench,bench 12 of 12,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,n/a,message of 574f60c,runs/records/pool_credit.rst
+2026-12-23 07:18,not recorded,atc_top,sign-off of the routed top (electrical slack ir clocks),FAIL (clocks electrical),27.8,0.0,5.8,not recorded,not recorded,not run,not recorded,not recorded,not recorded,so_t4.log,runs/records/dma_pins.rst
+2026-12-23 07:23,not recorded,atc_top,sign-off of the routed top (power electrical ir),FAIL (electrical),not run,not run,not run,not recorded,not recorded,not run,not recorded,not recorded,not recorded,so_t6.log,runs/records/dma_pins.rst
+2026-12-23 07:27,not recorded,atc_top,sign-off,FAIL (coverage mutants gatesim structure ir drc slack clocks electrical levels record),not recorded,not recorded,-3.4,not recorded,not recorded,1843,201720.8,5260.2,not recorded,signoff_top_1.log,runs/records/m6_via_stacks.rst runs/records/top_grid_ir.rst runs/records/dma_pins.rst
+2026-12-23 07:35,not recorded,atc_top,sign-off of the routed top (bench power electrical slack ir),FAIL (bench),12.1,0.0,7.9,not recorded,not recorded,not run,not recorded,not recorded,not recorded,so_t7.log,runs/records/dma_pins.rst runs/records/pool_credit.rst
+2026-12-23 07:45,1bbe5ff,atc_top,sign-off of the routed top (electrical slack power ir),FAIL (ir),55.9,0.0,11.1,not recorded,not recorded,not run,not recorded,not recorded,not recorded,so_t8.log; message of 1bbe5ff,runs/records/m6_via_stacks.rst runs/records/top_grid_ir.rst
+2026-12-23 07:58,not recorded,atc_slice,"sign-off, stopped after equiv",FAIL (electrical),not recorded,0.0,not recorded,not recorded,not recorded,not run,not recorded,not recorded,not recorded,release_1.log,runs/records/port_buffer.rst
+2026-12-23 08:09,08716b5,atc_top,sign-off of the routed top (power ir),FAIL (ir),not run,not run,not run,not recorded,not recorded,not run,not recorded,not recorded,not recorded,so_t9.log; message of 08716b5,runs/records/top_grid_ir.rst
+2026-12-23 08:43,9d1e829,atc_slice,sign-off,PASS,64.2,0.0,11.6,30,0,0,20323.4,4784.5,53.38,flow 6_report; sign-off report.json,runs/signoff_atc_slice.txt
+2026-12-23 09:46,9d1e829,atc_top,sign-off,FAIL (ir),90.0,0.0,11.1,3058,0,0,201720.8,5361.5,83.46,release_2.log; flow 6_report,runs/signoff_atc_top.txt
+2026-12-23 10:30,914394a,atc_top,sign-off,OPEN (ir),90.0,0.0,11.1,3058,0,0,201720.8,5361.5,83.46,flow 6_report; sign-off report.json,runs/signoff_atc_top.txt
