@@ -756,12 +756,33 @@ Each slice's clock pin is fed early by the slice's own insertion delay (planned 
 ``msg_clk`` enters on the west edge and feeds only the west margin.
 
 Inside the slice the tree is built to the flops.
-The SRAM clock pins are taken off the tree before the clock tree step and hung on a branch about 60 ps earlier than the flops that launch their inputs.
-That arrangement does three things.
+The SRAM clock pins are taken off the tree before the clock tree step and hung on a branch that arrives ahead of the flops that launch their inputs.
+The plan asked for about 60 ps of advance.
+The final slice layout of ``make signoff`` on commit 9d1e829 measures less, by ``make -f tools/slice.mk slice-clock-report`` (``runs/clock_reports.txt``).
+The advance is the SRAM clock pin's arrival against the mean arrival of the 102 flops that launch that SRAM's shortest input paths, with extracted wires in ``func`` mode.
 
-* SRAM input hold: the new address arrives after the launch flop's clock to output, which is already later than the required 50 ps + 8 ps after the SRAM's earlier edge, so no delay cells are needed. A branch 60 ps late instead would need 50 + 60 + 8 = 118 ps of delay on each of the 408 inputs at FF.
-* ``rd_out`` hold: the fastest output (218 ps less 10%, 196 ps) arrives 136 ps after the capture flops' edge, over 100 ps of hold slack.
-* Setup: the read starts 60 ps earlier in the lookup cycle, and the SRAM inputs give up 60 ps on paths that are short.
+.. list-table:: SRAM clock advance and hold on the SRAM inputs, final slice layout of 9d1e829
+   :header-rows: 1
+
+   * - Corner
+     - Advance, ways 0 to 3
+     - Worst hold slack on the 138 inputs of each SRAM, ways 0 to 3
+   * - SS
+     - 22.7, 45.9, 39.1, 38.8 ps
+     - 172.3, 195.2, 198.4, 201.5 ps
+   * - TT
+     - 11.7, 20.7, 14.5, 14.2 ps
+     - 92.5, 100.7, 105.5, 107.6 ps
+   * - FF
+     - 6.2, 8.8, 3.4, 3.0 ps
+     - 48.2, 50.0, 55.4, 55.3 ps
+
+The TT figures come from ``build/flow_slice/clock_report_TT.txt`` of the same run; ``runs/clock_reports.txt`` keeps SS and FF.
+The hold slack is the timer's, with the SRAM view's hold time and the SDC's 8 ps hold uncertainty.
+
+* SRAM input hold: the least margin is 48.2 ps, at FF on way 0. Eight hold buffers stand ahead of SRAM inputs, against 2,286 in the whole slice, so the inputs need no delay chains. A branch 60 ps late instead would need 50 + 60 + 8 = 118 ps of delay on each of the 408 inputs at FF.
+* ``rd_out`` hold: the plan's 136 ps of margin took 60 ps of advance from the fastest output (218 ps less 10%, 196 ps). With less advance the output arrives later against its capture flops, so that margin grows. Sign-off's hold check of the slice passes at every corner.
+* Setup: the read starts 22.7 to 45.9 ps earlier in the lookup cycle at SS, not the planned 60 ps, and the SRAM inputs give up the same amount on paths that are short. The setup figures in the Timing budget below keep the plan's 60 ps. The slice's sign-off on 9d1e829 meets setup with +64.2 ps at SS (``runs/signoff_atc_slice.txt``).
 
 Timing budget
 -------------
