@@ -20,3 +20,5 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-23 08:43,9d1e829,atc_slice,sign-off,PASS,64.2,0.0,11.6,30,0,0,20323.4,4784.5,53.38,flow 6_report; sign-off report.json,runs/signoff_atc_slice.txt
 2026-12-23 09:46,9d1e829,atc_top,sign-off,FAIL (ir),90.0,0.0,11.1,3058,0,0,201720.8,5361.5,83.46,release_2.log; flow 6_report,runs/signoff_atc_top.txt
 2026-12-23 10:30,914394a,atc_top,sign-off,OPEN (ir),90.0,0.0,11.1,3058,0,0,201720.8,5361.5,83.46,flow 6_report; sign-off report.json,runs/signoff_atc_top.txt
+2026-12-23 16:12,776e611,atc_slice,placement,PARTIAL,93.4,0.0,1.9,n/a,n/a,not run,20323.4,4594.5,51.81,flow 3_5_place_dp; sign-off report.json (CI early run),runs/records/ci_scope.rst
+2026-12-23 16:18,776e611,atc_top,placement,PARTIAL,-206.2,-11516.3,-4.4,n/a,n/a,not run,201721.0,4561.4,82.86,flow 3_5_place_dp in the SDC's flow mode; sign-off report.json (CI early run),runs/records/ci_scope.rst

@@ -58,6 +58,8 @@ A missing folder, a missing ``report.json`` or an unreadable metrics file stops 
      --flow build/flow_top --signoff build/signoff/atc_top \
      --record runs/signoff_atc_top.txt >> runs/runs.csv
 
+At the top, the flow's own figures come from the SDC's ``flow`` mode, in which ``scan_en`` is left free at the functional clocks, so its placement rows read lower than ``make top-place-report`` in ``func`` (``runs/atc_top_place_paths.txt``).
+
 ``--stage placement`` takes the flow's figures at that stage for a run that went further, such as an early sign-off on the placed DEF.
 ``--header`` prints the header line first.
 The rows of commits 9d1e829 (``atc_slice``) and 914394a (``atc_top``) were written by this command from ``build/flow_slice``, ``build/flow_top`` and the last sign-off reports under ``build/signoff``; the other rows were typed from the logs and messages named in ``from``.
@@ -86,3 +88,5 @@ Records
      - M8 straps 2.0 um at a 6 um pitch: VDD drop 2.86% to 2.36%, still over 2%
    * - ``runs/records/port_buffer.rst``
      - the 40 fF load on the slice's DMA outputs alone: ``port_buffers`` passes
+   * - ``runs/records/ci_scope.rst``
+     - CI keeps to the function groups and each level through placement: 2,522 s to 1,555 s on three cores
