@@ -40,7 +40,7 @@ The run of 1,371 s was on the whole machine, so its step times are shorter than 
      - 118
      - not run
      - the bench on the review cases' old rules, outside CI's scope; ``make review-cases``
-   * - ``slice-place``, ``slice-floorplan-targets``, ``slice-eqcheck-place``
+   * - ``slice-place``, ``slice-floorplan-targets``, equivalence of the placed slice
      - 31, 0, 13
      - 91, 0, 33
      -
@@ -68,7 +68,7 @@ The run of 1,371 s was on the whole machine, so its step times are shorter than 
      - not run
      - 157
      - new: the top's constraints and taps on its placement, with the slice's timing view
-   * - ``top-eqcheck-synth`` (``eqcheck-top-views``)
+   * - equivalence of the top's synthesis netlist on the slice views
      - not run
      - 6
      - new: the netlist that the top's placement reads
@@ -80,7 +80,7 @@ The run of 1,371 s was on the whole machine, so its step times are shorter than 
      - 76, 11
      - not run
      - checks of the final layouts; ``make signoff``
-   * - ``check-cases``, ``eqcheck``, ``eqcheck-bad``
+   * - ``check-cases``, equivalence of every netlist, equivalence on bad netlists
      - 43, 73, 94
      - not run
      - bad inputs and final-netlist equivalence; ``make signoff``
@@ -99,9 +99,9 @@ Most of ``top-function`` is the mutants check, whose groups run together: it end
 Scope
 -----
 
-* Kept: lock, design, bench, coverage and mutants of ``atc_top``; lock, design, coverage and mutants of ``atc_slice``; the four-state reset check; both levels through placement; ``check-floorplan-slice`` and ``check-floorplan-top``; ``signoff run --early`` on each level's placed DEF; ``eqcheck-slice-place``.
+* Kept: lock, design, bench, coverage and mutants of ``atc_top``; lock, design, coverage and mutants of ``atc_slice``; the four-state reset check; both levels through placement; ``check-floorplan-slice`` and ``check-floorplan-top``; ``signoff run --early`` on each level's placed DEF; the equivalence of the placed slice.
 * Added: the top's placement and its early sign-off on the placed DEF, which now reads the slice's timing view; before, the early run read the top's netlist with the slice as a black box, and paths into the slice were not judged (``constrained``: 12 of 12 items before, 19 of 19 now).
-* For the top, no make target proves the placed netlist; ``eqcheck-top-views`` proves the netlist that placement starts from.
+* For the top, no make target proves the placed netlist; the equivalence target of the top's synthesis netlist on the slice views proves the netlist that placement starts from (the equivalence targets are listed in ``tools/README.rst``).
 * Left to ``make signoff``: builds to GDS, the SLVT share, scan flush, flat timing, the IR check, the checks' bad inputs and the equivalence of the other netlists. The review cases' target, ``make review-cases``, is not part of ``make signoff``.
 * The slice's views need its final layout, so CI still runs the slice's clock tree, routing and final stages; only the top stops at placement.
 
