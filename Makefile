@@ -14,6 +14,7 @@ help:
 	@echo "make slice-place  slice synthesis, floorplan and placement"
 	@echo "make top-place    top synthesis, floorplan and placement"
 	@echo "make signoff      every result from a clean checkout: both levels to GDS, checks, then the whole sign-off of each level"
+	@echo "make handoff      hand-off views of both levels into build/handoff: GDS, LEF, Liberty and SPEF at SS, TT and FF, netlist, SDC by mode, each read back"
 
 -include mk/*.mk
 -include tools/*.mk
