@@ -203,18 +203,23 @@ $(SLICE_FLOW)/clock_report_%.txt: $(SLICE_RES)/6_final.odb $(SLICE_SDC) flow/com
 slice-clock-report: $(SLICE_FLOW)/clock_report_SS.txt $(SLICE_FLOW)/clock_report_TT.txt $(SLICE_FLOW)/clock_report_FF.txt
 
 # ------------------------------------------------------------------------------
-# Correlation of the global-route estimate with extraction at the worst
-# 500 setup endpoints (func, slow corner)
+# Correlation of the global-route estimate with extraction at every setup
+# endpoint (func, slow corner), into runs/; the 500 worst against 8%, and the
+# global-route stage margin against setup after extraction. It times the
+# layouts as they stand and reruns no stage.
 
-SLICE_ENDPOINTS = LIB_FILES="$(SLICE_SS_LIBS) $(SLICE_MACRO_LIBS)" SDC=$(SLICE_SDC) LAYER_RC=$(TECH_DIR)/layer_rc.tcl
-
-$(SLICE_FLOW)/correlation.txt: $(SLICE_RES)/5_1_grt.odb $(SLICE_RES)/6_final.odb flow/common/report_endpoints.tcl flow/tech/correlate.py
-	$(SLICE_ENDPOINTS) ODB_FILE=$(SLICE_RES)/5_1_grt.odb ENDPOINTS=5000 \
-	  $(LAYPNR) -exit flow/common/report_endpoints.tcl > $(SLICE_FLOW)/endpoints_estimated.txt 2>&1
-	$(SLICE_ENDPOINTS) ODB_FILE=$(SLICE_RES)/6_final.odb SPEF_FILE=$(SLICE_RES)/6_final.spef ENDPOINTS=500 \
-	  $(LAYPNR) -exit flow/common/report_endpoints.tcl > $(SLICE_FLOW)/endpoints_extracted.txt 2>&1
-	python3 flow/tech/correlate.py --estimated $(SLICE_FLOW)/endpoints_estimated.txt \
-	  --extracted $(SLICE_FLOW)/endpoints_extracted.txt > $@
+SLICE_ENDPOINTS = LIB_FILES="$(SLICE_SS_LIBS) $(SLICE_MACRO_LIBS)" SDC=$(SLICE_SDC) LAYER_RC=$(TECH_DIR)/layer_rc.tcl \
+  ENDPOINTS=100000 DETAIL_PINS=req_ready
 
 .PHONY: slice-correlation
-slice-correlation: $(SLICE_FLOW)/correlation.txt
+slice-correlation: $(TECH_DIR)/layer_rc.tcl flow/common/report_endpoints.tcl flow/tech/correlate.py
+	$(SLICE_ENDPOINTS) ODB_FILE=$(SLICE_RES)/5_1_grt.odb \
+	  $(LAYPNR) -threads 2 -exit flow/common/report_endpoints.tcl > $(SLICE_FLOW)/endpoints_estimated.txt 2>&1
+	$(SLICE_ENDPOINTS) ODB_FILE=$(SLICE_RES)/6_final.odb SPEF_FILE=$(SLICE_RES)/6_final.spef \
+	  $(LAYPNR) -threads 2 -exit flow/common/report_endpoints.tcl > $(SLICE_FLOW)/endpoints_extracted.txt 2>&1
+	python3 flow/tech/correlate.py --estimated $(SLICE_FLOW)/endpoints_estimated.txt \
+	  --extracted $(SLICE_FLOW)/endpoints_extracted.txt --limit-pct 8 --margins flow/tech/stage_margins.txt \
+	  --title "Slice: global-route estimate (5_1_grt.odb) against OpenRCX extraction (6_final.spef), SS, func; written by make slice-correlation" \
+	  --title "Layouts: 5_1_grt.odb of $$(date -u -r $(SLICE_RES)/5_1_grt.odb '+%F %H:%M') UTC, 6_final.spef of $$(date -u -r $(SLICE_RES)/6_final.spef '+%F %H:%M') UTC" \
+	  --title "Layer values: $$(sed -n 2p $(TECH_DIR)/layer_rc.tcl | cut -c3-)" \
+	  > runs/atc_slice_correlation.txt

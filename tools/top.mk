@@ -272,18 +272,23 @@ $(TOP_SYN)/cells.txt: $(TOP_SYN)/atc_top.v flow/common/cell_report.py
 top-cells: $(TOP_SYN)/cells.txt
 
 # ---------------------------------------------------------------------------
-# Global-route estimate against extraction at the 500 worst setup endpoints,
-# with the slice flow's layer values, not refitted for the top
+# Global-route estimate against extraction at every setup endpoint, with the
+# slice flow's layer values, not refitted for the top, into runs/; the 500
+# worst against 10%, and the global-route stage margin against setup after
+# extraction. It times the layouts as they stand and reruns no stage.
 
-TOP_ENDPOINTS = LIB_FILES="$(TOP_LIBS) $(abspath $(TOP_SLICE_LIB))" SDC=$(TOP_SDC) LAYER_RC=$(TECH_DIR)/layer_rc.tcl
-
-$(TOP_FLOW_DIR)/correlation.txt: $(TOP_STAMPS)/final.done flow/common/report_endpoints.tcl flow/tech/correlate.py
-	$(TOP_ENDPOINTS) ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb ENDPOINTS=5000 \
-	  $(LAYPNR) -exit flow/common/report_endpoints.tcl > $(TOP_FLOW_DIR)/endpoints_estimated.txt 2>&1
-	$(TOP_ENDPOINTS) ODB_FILE=$(TOP_RESULTS)/6_final.odb SPEF_FILE=$(TOP_RESULTS)/6_final.spef ENDPOINTS=500 \
-	  $(LAYPNR) -exit flow/common/report_endpoints.tcl > $(TOP_FLOW_DIR)/endpoints_extracted.txt 2>&1
-	python3 flow/tech/correlate.py --estimated $(TOP_FLOW_DIR)/endpoints_estimated.txt \
-	  --extracted $(TOP_FLOW_DIR)/endpoints_extracted.txt > $@
+TOP_ENDPOINTS = LIB_FILES="$(TOP_LIBS) $(abspath $(TOP_SLICE_LIB))" SDC=$(TOP_SDC) LAYER_RC=$(TECH_DIR)/layer_rc.tcl \
+  ENDPOINTS=100000 DETAIL_PINS="u_slice0/rst_n dma1_req_ready"
 
 .PHONY: top-correlation
-top-correlation: $(TOP_FLOW_DIR)/correlation.txt
+top-correlation: $(TECH_DIR)/layer_rc.tcl flow/common/report_endpoints.tcl flow/tech/correlate.py
+	$(TOP_ENDPOINTS) ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb \
+	  $(LAYPNR) -threads 2 -exit flow/common/report_endpoints.tcl > $(TOP_FLOW_DIR)/endpoints_estimated.txt 2>&1
+	$(TOP_ENDPOINTS) ODB_FILE=$(TOP_RESULTS)/6_final.odb SPEF_FILE=$(TOP_RESULTS)/6_final.spef \
+	  $(LAYPNR) -threads 2 -exit flow/common/report_endpoints.tcl > $(TOP_FLOW_DIR)/endpoints_extracted.txt 2>&1
+	python3 flow/tech/correlate.py --estimated $(TOP_FLOW_DIR)/endpoints_estimated.txt \
+	  --extracted $(TOP_FLOW_DIR)/endpoints_extracted.txt --limit-pct 10 --margins flow/tech/stage_margins.txt \
+	  --title "Top: global-route estimate (5_1_grt.odb) against OpenRCX extraction (6_final.spef), SS, func, slice views $(TOP_SLICE_LIB); written by make top-correlation" \
+	  --title "Layouts: 5_1_grt.odb of $$(date -u -r $(TOP_RESULTS)/5_1_grt.odb '+%F %H:%M') UTC, 6_final.spef of $$(date -u -r $(TOP_RESULTS)/6_final.spef '+%F %H:%M') UTC" \
+	  --title "Layer values: $$(sed -n 2p $(TECH_DIR)/layer_rc.tcl | cut -c3-)" \
+	  > runs/atc_top_correlation.txt
