@@ -1,12 +1,14 @@
 #!/usr/bin/env python3
-"""Per-layer wire resistance and capacitance fitted to extraction.
+"""Per-layer wire resistance and capacitance for estimates, every routing layer.
 
-Reads a routed DEF (wire length of each signal net on each layer, and its
-vias) and the SPEF that OpenRCX extracted from the same layout (each net's
-total capacitance and resistance). A least-squares fit gives capacitance and
-resistance per um for each routing layer, with a term per via for the
-vias and the pin access that short nets are mostly made of; via resistance
-stays at the platform's values and is taken off first. Writes
+Each layer's value is the kit's OpenRCX rule for a wire between two
+neighbours at minimum spacing, with the layers below and above present,
+times one scale for capacitance and one for resistance. The scales are
+fitted by least squares to the extraction of a routed layout: each net's
+SPEF total against its DEF wire length per layer, weighted by the rule,
+with a term per via for the vias and pin access. Via resistance stays at
+the platform's values and is taken off first. A free fit, one value per
+layer that the layout uses, is printed beside it as a check. Writes
 set_layer_rc lines in the units of the platform's setRC.tcl (kohm and fF
 per um).
 """
@@ -17,6 +19,35 @@ import re
 import sys
 
 import numpy
+
+
+# Rule tables of an OpenRCX rules file: (metal number, context) -> rows
+def rule_tables(path):
+    tables = {}
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    index = 0
+    while index < len(lines) - 1:
+        match = re.match(r"^Metal (\d+) (.+)$", lines[index])
+        if match and lines[index + 1].startswith("DIST count"):
+            rows = []
+            index += 2
+            while not lines[index].startswith("END DIST"):
+                rows.append([float(word) for word in lines[index].split()])
+                index += 1
+            tables[(int(match.group(1)), match.group(2).strip())] = rows
+        index += 1
+    return tables
+
+
+# Rule values of one routing layer: kohm/um and fF/um of a wire between two
+# neighbours at minimum spacing, over the layer below and under the layer above
+def rule_values(tables, metal):
+    resistance = tables[(metal, "RESOVER 0")][0][3]
+    rows = tables[(metal, f"OVER {metal - 1} UNDER {metal + 1}")]
+    spacing, coupling, ground = rows[0][0], rows[0][1], rows[0][2]
+    capacitance = 1e3 * (ground + 2.0 * coupling)
+    return resistance, capacitance, spacing
 
 
 # Wire length per layer and via count per via, for each routed signal net
@@ -111,11 +142,17 @@ def unescape(name):
     return name.replace("\\", "")
 
 
+def layer_number(name):
+    return int(name.lstrip("Mm"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--spef", required=True)
-    parser.add_argument("--layers", nargs="+", default=["M2", "M3", "M4", "M5"])
+    parser.add_argument("--rules", required=True, help="the kit's OpenRCX rules file")
+    parser.add_argument("--layers", nargs="+", default=["M2", "M3", "M4", "M5", "M6", "M7"],
+                        help="every routing layer that gets a value")
     parser.add_argument("--via-resistance", nargs="*", default=[],
                         help="VIA=kohm pairs of the platform, taken off before the fit")
     parser.add_argument("--min-length", type=float, default=5.0)
@@ -123,6 +160,8 @@ def main():
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
+    tables = rule_tables(args.rules)
+    rule = {layer: rule_values(tables, layer_number(layer)) for layer in args.layers}
     lengths, vias = def_wires(args.def_file)
     capacitance, resistance = spef_totals(args.spef)
     capacitance = {unescape(k): v for k, v in capacitance.items()}
@@ -132,15 +171,14 @@ def main():
         name, value = pair.split("=")
         via_ohms[name] = float(value)
 
-    # One row a net: lengths per layer against extracted totals
+    # One row a net: lengths per layer and via count against extracted totals
     rows, c_values, r_values = [], [], []
     for net, by_layer in lengths.items():
         name = unescape(net)
         total = sum(by_layer.values())
         if total < args.min_length or name not in capacitance:
             continue
-        via_count = sum(vias[net].values())
-        rows.append([by_layer.get(layer, 0.0) for layer in args.layers] + [via_count])
+        rows.append([by_layer.get(layer, 0.0) for layer in args.layers] + [sum(vias[net].values())])
         c_values.append(capacitance[name])
         via_part = 0.0
         for via, count in vias[net].items():
@@ -148,27 +186,66 @@ def main():
                 if via.startswith(prefix):
                     via_part += count * value
         r_values.append(resistance.get(name, 0.0) - via_part)
-    if len(rows) < 10 * (len(args.layers) + 1):
+    if len(rows) < 100:
         sys.exit(f"fit_rc: only {len(rows)} nets to fit")
     matrix = numpy.array(rows)
-    c_fit, _, _, _ = numpy.linalg.lstsq(matrix, numpy.array(c_values), rcond=None)
-    r_fit, _, _, _ = numpy.linalg.lstsq(matrix, numpy.array(r_values), rcond=None)
+    c_values = numpy.array(c_values)
+    r_values = numpy.array(r_values)
 
-    # Error of the fit on each net's capacitance
-    predicted = matrix @ c_fit
-    error = numpy.abs(predicted - numpy.array(c_values)) / numpy.maximum(numpy.array(c_values), 1e-6)
+    # Layers that the layout routes on, and their share of the wire
+    layer_length = matrix[:, :-1].sum(axis=0)
+    used = [i for i, length in enumerate(layer_length) if length > 0.01 * layer_length.sum()]
+    if not used:
+        sys.exit("fit_rc: the layout routes on none of the layers")
 
+    # Scale fit: rule-weighted length and via count, two unknowns each
+    rule_c = numpy.array([rule[layer][1] for layer in args.layers])
+    rule_r = numpy.array([rule[layer][0] for layer in args.layers])
+    c_basis = numpy.column_stack([matrix[:, :-1] @ rule_c, matrix[:, -1]])
+    r_basis = numpy.column_stack([matrix[:, :-1] @ rule_r, matrix[:, -1]])
+    c_scale, _, _, _ = numpy.linalg.lstsq(c_basis, c_values, rcond=None)
+    r_scale, _, _, _ = numpy.linalg.lstsq(r_basis, r_values, rcond=None)
+    c_error = numpy.abs(c_basis @ c_scale - c_values) / numpy.maximum(c_values, 1e-6)
+
+    # Free fit on the layers used, as a check of the rule's ratios
+    free_columns = used + [matrix.shape[1] - 1]
+    c_free, _, _, _ = numpy.linalg.lstsq(matrix[:, free_columns], c_values, rcond=None)
+    r_free, _, _, _ = numpy.linalg.lstsq(matrix[:, free_columns], r_values, rcond=None)
+    free_error = numpy.abs(matrix[:, free_columns] @ c_free - c_values) / numpy.maximum(c_values, 1e-6)
+    free = {args.layers[i]: (r_free[k], c_free[k]) for k, i in enumerate(used)}
+
+    # Output: every layer at its rule times the fitted scales
     with open(args.out, "w") as out:
-        out.write(f"# Generated by flow/tech/fit_rc.py: OpenRCX extraction of {len(rows)} routed signal nets\n")
+        out.write(f"# Generated by flow/tech/fit_rc.py from the kit's OpenRCX rules, scaled by a fit to "
+                  f"the extraction of {len(rows)} routed signal nets\n")
         if args.source:
             out.write(f"# Layout: {args.source}\n")
-        out.write(f"# Median capacitance error per net {100 * numpy.median(error):.1f}%\n")
-        for layer, c, r in zip(args.layers, c_fit, r_fit):
-            out.write(f"set_layer_rc -layer {layer} -resistance {r:.5E} -capacitance {c:.5E}\n")
-    for layer, c, r in zip(args.layers, c_fit, r_fit):
-        print(f"fit_rc: {layer} capacitance {c:.4f} fF/um resistance {r:.5f} kohm/um")
-    print(f"fit_rc: per via and pin access {c_fit[-1]:.4f} fF, {r_fit[-1]:.5f} kohm")
-    print(f"fit_rc: {len(rows)} nets, median capacitance error {100 * numpy.median(error):.1f}%")
+        out.write(f"# Scales: capacitance {c_scale[0]:.4f}, resistance {r_scale[0]:.4f}; "
+                  f"median capacitance error per net {100 * numpy.median(c_error):.1f}% "
+                  f"(free per-layer fit {100 * numpy.median(free_error):.1f}%)\n")
+        out.write("# layer  rule R kohm/um  rule C fF/um  free fit R  free fit C  share of wire\n")
+        for index, layer in enumerate(args.layers):
+            r_rule, c_rule, _ = rule[layer]
+            share = layer_length[index] / layer_length.sum()
+            if layer in free:
+                out.write(f"#   {layer}  {r_rule:.5f}  {c_rule:.4f}  {free[layer][0]:.5f}  {free[layer][1]:.4f}  {100 * share:.1f}%\n")
+            else:
+                out.write(f"#   {layer}  {r_rule:.5f}  {c_rule:.4f}  not routed  not routed  {100 * share:.1f}%\n")
+        for layer in args.layers:
+            r_rule, c_rule, _ = rule[layer]
+            out.write(f"set_layer_rc -layer {layer} -resistance {r_scale[0] * r_rule:.5E} "
+                      f"-capacitance {c_scale[0] * c_rule:.5E}\n")
+
+    print(f"fit_rc: {len(rows)} nets; scales: capacitance {c_scale[0]:.4f}, resistance {r_scale[0]:.4f}; "
+          f"per via and pin access {c_scale[1]:.4f} fF, {r_scale[1]:.5f} kohm")
+    print(f"fit_rc: median capacitance error per net {100 * numpy.median(c_error):.1f}% "
+          f"(free per-layer fit {100 * numpy.median(free_error):.1f}%)")
+    for layer in args.layers:
+        r_rule, c_rule, _ = rule[layer]
+        line = f"fit_rc: {layer} derived {c_scale[0] * c_rule:.4f} fF/um {r_scale[0] * r_rule:.5f} kohm/um"
+        if layer in free:
+            line += f", free fit {free[layer][1]:.4f} fF/um {free[layer][0]:.5f} kohm/um"
+        print(line)
 
 
 if __name__ == "__main__":
