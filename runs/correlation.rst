@@ -1,0 +1,230 @@
+Estimate against extraction, and the stage margins
+===================================================
+
+The requirements (Flow bring-up) ask for three measured results.
+The slice's global-route estimate must lie within 8% of extraction at its 500 worst setup paths.
+The same layer values, not refitted, must hold within 10% at the top.
+Every endpoint that meets its stage margin at global route must also meet setup at sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Target
+     - Previous layer values
+     - Layer values now
+   * - Slice, 500 worst setup endpoints
+     - within 8%
+     - 500 of 500 (median +2.0%, most +6.1%)
+     - 499 of 500 (median +2.3%, most +8.2%)
+   * - Top, same values, not refitted
+     - within 10%
+     - 496 of 500 (median +4.7%, most +13.1%)
+     - 299 of 500 (median +9.7%, most +23.8%), missed
+   * - Slice, meet the 20 ps margin at global route
+     - each meets setup at sign-off
+     - 13,778 of 13,778 meet it, all meet setup
+     - 13,778 of 13,778 meet it, all meet setup
+   * - Top, meet the 20 ps margin at global route
+     - each meets setup at sign-off
+     - 13,341 of 13,343 meet it, all meet setup
+     - 13,322 of 13,343 meet it, all meet setup
+
+The figures of the last column are in ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt``.
+They come from ``make -f tools/slice.mk slice-correlation`` and ``make -f tools/top.mk top-correlation`` with the layer values of ``flow/tech/layer_rc_fitted.tcl``.
+The previous values are those of the set-up before this change (M2 to M5 fitted on an earlier slice, M6 and M7 as the platform's ``setRC.tcl``).
+They were timed by the same scripts, with a ``layer_rc.tcl`` that ``flow/tech/make_tech.py`` and ``flow/tech/layer_rc_fitted.tcl`` of commit 7572b1d wrote into a folder of its own.
+"Meet setup" in the margin rows means setup after extraction in the same session at each endpoint, and sign-off's own slack check on both levels (section Stage margins).
+Both sets were timed on the same layouts, which are the final layouts of ``make signoff`` copied into the build folder.
+The slice's 5_1_grt.odb and 6_final.spef date from 2026-12-23 07:59 UTC and the top's from 08:15 and 08:16 UTC.
+No stage was run again.
+The estimate is made afresh at global route on the saved 5_1_grt.odb with each set of values.
+That is enough for the correlation, but the layouts were repaired against the previous values.
+
+How endpoints are paired
+------------------------
+
+Each target times one layout twice at SS in func mode, with ``constraints/atc_top.sdc`` or ``constraints/atc_slice.sdc`` and clocks propagated.
+The first run uses the global-route estimate of 5_1_grt.odb and the second the OpenRCX SPEF of 6_final (``flow/common/report_endpoints.tcl``).
+Each lists every setup endpoint, with one line for each path group that the endpoint ends a path in.
+``flow/tech/correlate.py`` takes each endpoint at the path group of its worst extracted slack, and pairs it with the estimate's line of the same endpoint and the same group.
+The 500 worst by extracted slack are compared on their data arrival time.
+The arrival includes the launching clock's latency, which is estimated as well.
+
+The earlier record (424 of 500 at the top) paired by endpoint name alone.
+Of its 76 misses, 71 came from that.
+An endpoint of ``u_inv_ctrl`` ends two paths.
+One is the bounded crossing from the message-clock FIFO's storage (group ``path delay``, set by ``set_max_delay``).
+The other is a core-clock path from the FIFO's write-pointer synchronizer (group ``clk``, from ``u_inv_fifo.u_write_gray_sync.sync_out[1]``).
+The estimate listed 5,000 endpoints a group and the extraction 500, so the estimate's ``clk`` path met the extraction's ``path delay`` path.
+At ``u_inv_ctrl.inv_pasid[15]``, that gave 1440.9 ps against 540.5 ps.
+Paired within a group, the same endpoint reads 550.0 ps against 540.5 ps in ``path delay`` (+1.7%) and 1440.9 ps against 1344.4 ps in ``clk`` (+7.2%).
+Both stages time the same netlist with the same buffers and clocks propagated alike.
+The worst path of a pair can start at another register of the same group: the ``path delay`` path above starts at ``u_inv_fifo.words[1][21]`` at global route and at ``u_inv_fifo.words[3][21]`` after extraction.
+The earlier record also took the first 500 lines of the report in group order, not the 500 worst.
+
+The endpoint script now reads the constraints a second time once the parasitics are in.
+The output and input delays count from the register that ``at_mean_arrival`` picks, and that pick needs the wire delays.
+Read once before the parasitics, ``dma1_req_ready`` read 37.4 ps after extraction.
+Read again, it reads 57.2 ps, the figure of the flat check's views session (``runs/flat_reset_path.rst``).
+
+Layer values
+------------
+
+Every routing layer (M2 to M7) now takes one derivation.
+Its value is the kit's OpenRCX rule for a wire between two neighbours at minimum spacing, over the layer below and under the layer above, times one scale for capacitance and one for resistance.
+The scales are fitted to the extraction of the slice's final layout, 8,649 signal nets of 5 um or more.
+The fit is each net's SPEF total against its DEF wire length per layer weighted by the rule, plus a term a via (``flow/tech/fit_rc.py``, ``make tech-fit``).
+The capacitance scale is 0.7992 and the resistance scale 0.9699.
+The median capacitance error per net is 8.8%.
+A free fit with one value for each of M2 to M5 gives 8.9%, so the rule's ratios between layers explain the slice as well as four free values do.
+The slice routes nothing on M6 and M7, so their values rest on the rule and the scales alone.
+``flow/tech/make_tech.py`` checks at build time that each committed value is the installed kit's rule times the recorded scales, and that every routing layer has one.
+
+.. list-table:: Wire values, capacitance in fF/um and resistance in kohm/um
+   :header-rows: 1
+
+   * - Layer
+     - Rule C
+     - Previous C
+     - C now
+     - Slice free fit C
+     - Top extraction fit C (not used)
+     - Rule R
+     - R now
+   * - M2
+     - 0.1957
+     - 0.2203
+     - 0.1564
+     - 0.2220
+     - 0.2036
+     - 0.02971
+     - 0.02882
+   * - M3
+     - 0.2018
+     - 0.1392
+     - 0.1612
+     - 0.1599
+     - 0.0474
+     - 0.03129
+     - 0.03035
+   * - M4
+     - 0.2243
+     - 0.1867
+     - 0.1792
+     - 0.1712
+     - 0.1053
+     - 0.01804
+     - 0.01749
+   * - M5
+     - 0.2267
+     - 0.1437
+     - 0.1812
+     - 0.1715
+     - 0.1522
+     - 0.01899
+     - 0.01842
+   * - M6
+     - 0.2488
+     - 0.1761 (platform)
+     - 0.1988
+     - not routed
+     - 0.1054
+     - 0.01188
+     - 0.01152
+   * - M7
+     - 0.2754
+     - 0.1470 (platform)
+     - 0.2201
+     - not routed
+     - 0.1333
+     - 0.01251
+     - 0.01213
+
+Resistance follows the rule closely at both levels (scale 0.97 on the slice and 0.98 on the top's extraction).
+Capacitance does not.
+The last C column is a fit to the top's own extraction (17,694 nets), made only to find the cause, and used nowhere.
+It gives the top a capacitance scale of 0.45 against the slice's 0.80.
+M6 and M7 carry 72% of the top's signal wire, and its extraction finds fewer neighbours along them than the slice's M2 to M5 have.
+
+Top misses and their cause
+--------------------------
+
+With the values now, 201 of the 500 worst top endpoints lie outside 10%, all of them estimated high.
+The cause is the wire.
+The derived values carry the slice's neighbour density (capacitance scale 0.80) to every layer, M6 and M7 included (0.199 and 0.220 fF/um).
+The top's own extraction fits a scale of 0.45, with M6 at 0.105 and M7 at 0.133 fF/um.
+The launching clock's latency is estimated high for the same reason: at ``u_core_reset_sync.rst_n_sync/CLK`` it reads 777.9 ps against 645.8 ps extracted (+20%), and 719.0 ps (+11%) with the previous values.
+The previous values met the top better because the platform's M6 and M7 values (0.176 and 0.147 fF/um) lie below the dense rule.
+A per-layer set fitted at the slice's density overestimates the top's wire capacitance by the ratio of the two scales, about 1.8.
+The requirement is missed with the values now, and with the previous ones (496 of 500).
+
+The five reset-spine endpoints (``u_slice0/rst_n``, ``u_slice1/rst_n``, ``dma0_req_ready``, ``dma1_req_ready``, ``dma2_req_ready``) were +10.4% to +13.1% with the previous values.
+At ``u_slice0/rst_n`` the estimate was 73.2 ps high on the launching clock and 60.7 ps high on the data.
+The data part is the path's global route, not the layer value.
+The spine net ``slice_reset_spine`` is routed as 188.4 um (140.4 um on M6, 28.1 um on M7) with 40.65 fF extracted, which is 0.216 fF/um, above both the previous M6 value and the value now.
+Its global-route guides in 5_1_grt.odb cover 181.3 um on M6 and 114.6 um on M7, so the route at that stage spans both layers over most of the run.
+With the previous values, the estimate's load on ``slice_reset_root/Y`` is 48.54 fF against 42.88 fF extracted, and on ``slice_reset_column1_2305/Y`` 49.05 fF against 37.35 fF.
+With the values now, four of the five are among the 500 worst at +21.9% to +23.8%.
+``dma2_req_ready`` (181.6 ps extracted) is no longer among the 500 worst.
+
+Stage margins
+-------------
+
+The setup margin of the global-route stage is 20 ps (``flow/tech/stage_margins.txt``).
+At the slice every endpoint meets it, and every one meets setup after extraction.
+The worst is ``req_ready``: 37.9 ps at global route, 35.6 ps extracted.
+At the top 13,322 endpoints meet it and every one meets setup after extraction.
+The 21 below it also meet setup after extraction, among them ``dma1_req_ready`` (-105.6 ps at global route, +57.2 ps extracted) and ``dma0_req_ready`` (-70.8 ps, +80.9 ps).
+With the previous values, 2 were below it (``dma1_req_ready`` -26.4 ps and ``dma0_req_ready`` +3.8 ps).
+No endpoint misses setup after extraction, so no endpoint can fail the result.
+The result holds on these layouts, but it has not been tested by a failing endpoint.
+
+.. list-table:: Extracted less global-route slack at the 500 worst
+   :header-rows: 1
+
+   * - Level and values
+     - Median
+     - Least
+     - Most
+   * - Slice, values now
+     - +10.5 ps
+     - -48.0 ps
+     - +67.4 ps
+   * - Top, previous values
+     - +19.0 ps
+     - -61.7 ps
+     - +89.8 ps
+   * - Top, values now
+     - +60.2 ps
+     - -9.1 ps
+     - +162.8 ps
+
+Each correlation file ends with the table of all 500: global-route slack, extracted slack, both arrivals and the error.
+"After extraction" here means the endpoint script's session, which reads the flow's own SPEF at SS in func mode with the committed constraints.
+It is not sign-off's run, which extracts afresh and loads every corner.
+Sign-off's last whole runs read a worst setup slack of +64.2 ps at the slice and +90.0 ps at the top (``runs/signoff_atc_slice.txt``, ``runs/signoff_atc_top.txt``).
+``signoff run signoff/atc_top.toml --only slack`` and ``signoff run signoff/atc_slice.toml --only slack`` on the layouts measured here read the same +90.0 ps (at ``dma1_req_ready``) and +64.2 ps (at ``u_miss_table.parked_count[16][5]``), and pass.
+Every endpoint therefore meets setup at sign-off on these layouts, at every corner and in both modes, whatever its global-route slack.
+
+This session's worst endpoints are output ports: +35.6 ps at ``req_ready`` and +57.2 ps at ``dma1_req_ready``.
+An output's budget counts from the register that ``at_mean_arrival`` picks.
+Sign-off picks that register over every corner it loads, and at the top it picks another one (``runs/flat_reset_path.rst``).
+Register-to-register endpoints do not depend on that pick.
+The slice's four worst of them read 1.8 to 6.4 ps better in sign-off than in this session (``u_miss_table.parked_count[16][5]``: +64.2 ps against +58.3 ps).
+
+A change of layer values
+------------------------
+
+``flow/tech/layer_rc_fitted.tcl`` is a flow input.
+``make tech`` writes it into ``build/tech/layer_rc.tcl``, which is an input of synthesis and of the floorplan stamp at both levels.
+A change therefore reruns every stage of the slice, its views, and then every stage of the top.
+The layouts measured here were not rebuilt.
+The next run repairs against the values now, which at the top puts 21 endpoints below the global-route margin that extraction passes with 57 ps or more.
+
+Rerunning
+---------
+
+``make -f tools/slice.mk slice-correlation`` and ``make -f tools/top.mk top-correlation`` time the layouts in the build folder as they stand, in under 10 s each, and rerun no stage.
+They write ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt``, whose header names the layouts' dates and the layer values used.
+``make signoff`` runs both after the final layouts.
