@@ -107,7 +107,7 @@ Mean clock arrival of the port budget
 -------------------------------------
 
 The top's constraints set the output delay with ``at_mean_arrival clk``.
-That helper takes the mean over every register's clock pin, midway between early and late latency, and names the register nearest to it as the reference pin.
+That procedure takes the mean over every register's clock pin, midway between early and late latency, and names the register nearest to it as the reference pin.
 In the flat session every slice flop is a register of the design, and the mean is 556.79 ps.
 In the views session the slices' flops are inside a timing view, and the mean is 592.09 ps.
 The registers picked differ: one inside ``u_slice7`` flat, one in the walker through the views.
