@@ -16,7 +16,7 @@ Every endpoint that meets its stage margin at global route must also meet setup 
    * - Slice, 500 worst setup endpoints
      - within 8%
      - 500 of 500 (median +2.0%, most +6.1%)
-     - 499 of 500 (median +2.3%, most +8.2%)
+     - 499 of 500 (median +2.3%, most +8.2%), missed by ``g_way[0].u_sram.u_ram/wd_in[59]``
    * - Top, same values, not refitted
      - within 10%
      - 496 of 500 (median +4.7%, most +13.1%)
