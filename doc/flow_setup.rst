@@ -145,7 +145,7 @@ Figures
      - 0.7992 and 0.9699, median error 8.8% per net
      - ``make tech-fit`` on the slice's final layout of ``make signoff``
    * - Slice, global-route estimate within 8% of extraction, 500 worst setup endpoints
-     - 499 of 500, median +2.3%
+     - 499 of 500, median +2.3% (missed by one SRAM input at +8.2%)
      - ``make -f tools/slice.mk slice-correlation``
    * - Top, within 10% with the same values
      - 299 of 500, median +9.7% (missed)
