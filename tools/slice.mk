@@ -81,7 +81,10 @@ $(SLICE_SYN)/atc_slice.v: $(SLICE_STAMP)/synth.sha
 slice-synth: $(SLICE_SYN)/atc_slice.v
 
 # ------------------------------------------------------------------------------
-# Layout through OpenROAD-flow-scripts, one stage per call
+# Layout through OpenROAD-flow-scripts, one stage per call. The global-route
+# stage's hook is tools/estimate_rules.tcl: it runs the slice's own hook
+# (grt_margins.tcl), then has every estimate of the stage follow the kit's
+# extraction rules. Earlier stages never read the rules.
 
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(abspath flow/atc_slice/config.mk) \
@@ -91,7 +94,9 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   SYNTH_NETLIST_FILES=$(abspath $(SLICE_SYN)/atc_slice.v) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(THREADS) \
-  DONT_USE_CELLS="$(TECH_DONT_USE_LAYOUT)"
+  DONT_USE_CELLS="$(TECH_DONT_USE_LAYOUT)" \
+  PRE_GLOBAL_ROUTE_TCL=$(abspath tools/estimate_rules.tcl) \
+  ESTIMATE_FIRST=$(abspath $(SLICE_HOOKS)/grt_margins.tcl)
 
 SLICE_HOOKS = flow/atc_slice
 SLICE_FLOORPLAN_INPUTS = $(SLICE_SYN)/atc_slice.v $(SLICE_SDC) $(SLICE_HOOKS)/config.mk \
@@ -104,7 +109,8 @@ SLICE_FLOORPLAN_INPUTS = $(SLICE_SYN)/atc_slice.v $(SLICE_SDC) $(SLICE_HOOKS)/co
 $(eval $(call content_stamp,$(SLICE_STAMP)/floorplan.sha,$(SLICE_FLOORPLAN_INPUTS),$(THREADS)))
 $(eval $(call content_stamp,$(SLICE_STAMP)/place.sha,$(SLICE_STAMP)/floorplan.sha $(SLICE_HOOKS)/pins.tcl $(SLICE_HOOKS)/scan_stitch.tcl))
 $(eval $(call content_stamp,$(SLICE_STAMP)/cts.sha,$(SLICE_STAMP)/place.sha $(SLICE_HOOKS)/pre_cts.tcl $(SLICE_HOOKS)/post_cts.tcl $(SLICE_HOOKS)/sram_clock.tcl))
-$(eval $(call content_stamp,$(SLICE_STAMP)/grt.sha,$(SLICE_STAMP)/cts.sha $(SLICE_HOOKS)/grt_margins.tcl))
+$(eval $(call content_stamp,$(SLICE_STAMP)/grt.sha,$(SLICE_STAMP)/cts.sha $(SLICE_HOOKS)/grt_margins.tcl \
+  tools/estimate_rules.tcl $(PLATFORM_DIR)/rcx_patterns.rules))
 $(eval $(call content_stamp,$(SLICE_STAMP)/route.sha,$(SLICE_STAMP)/grt.sha))
 $(eval $(call content_stamp,$(SLICE_STAMP)/final.sha,$(SLICE_STAMP)/route.sha))
 
@@ -140,13 +146,18 @@ $(SLICE_RES)/6_final.odb: $(SLICE_STAMP)/final.sha $(SLICE_RES)/5_route.odb
 $(SLICE_FLOW)/atc_slice_%.def: $(SLICE_RES)/%.odb
 	ODB_FILE=$(abspath $<) DEF_FILE=$(abspath $@) $(LAYPNR) -exit flow/common/write_def.tcl > $@.log 2>&1
 
-# Timing of a saved stage in each mode, slow corner
+# Timing of a saved stage in each mode, slow corner. Stages 5 and 6 are timed
+# on the global-route estimate of the flow: the layer values, then the kit's
+# extraction rules; earlier stages on the placement estimate of the layer values.
 SLICE_SS_LIBS = $(call slice_corner_libs,SS,RVT LVT)
-SLICE_REPORT = LIB_FILES="$(SLICE_SS_LIBS) $(SLICE_MACRO_LIBS)" SDC=$(SLICE_SDC) LAYER_RC=$(TECH_DIR)/layer_rc.tcl
-$(SLICE_FLOW)/timing_%.txt: $(SLICE_RES)/%.odb $(SLICE_SDC) flow/common/report_timing.tcl
+SLICE_REPORT = LIB_FILES="$(SLICE_SS_LIBS) $(SLICE_MACRO_LIBS)" SDC=$(SLICE_SDC)
+SLICE_PLACE_RC = LAYER_RC=$(TECH_DIR)/layer_rc.tcl
+SLICE_GRT_RC = LAYER_RC=tools/estimate_rules.tcl ESTIMATE_FIRST=$(TECH_DIR)/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR)
+slice_stage_rc = $(if $(filter 5_% 6_%,$(1)),$(SLICE_GRT_RC),$(SLICE_PLACE_RC))
+$(SLICE_FLOW)/timing_%.txt: $(SLICE_RES)/%.odb $(SLICE_SDC) flow/common/report_timing.tcl tools/estimate_rules.tcl
 	rm -f $@
 	for mode in func shift; do \
-	  $(SLICE_REPORT) ODB_FILE=$< SIGNOFF_MODE=$$mode STAGE=$* \
+	  $(SLICE_REPORT) $(call slice_stage_rc,$*) ODB_FILE=$< SIGNOFF_MODE=$$mode STAGE=$* \
 	    $(LAYPNR) -exit flow/common/report_timing.tcl >> $@ 2>&1 || exit 1; \
 	done
 
@@ -206,20 +217,23 @@ slice-clock-report: $(SLICE_FLOW)/clock_report_SS.txt $(SLICE_FLOW)/clock_report
 # Correlation of the global-route estimate with extraction at every setup
 # endpoint (func, slow corner), into runs/; the 500 worst against 8%, and the
 # global-route stage margin against setup after extraction. It times the
-# layouts as they stand and reruns no stage.
+# layouts as they stand and reruns no stage. The estimate is the global-route
+# stage's: the layer values, then the kit's extraction rules
+# (tools/estimate_rules.tcl).
 
-SLICE_ENDPOINTS = LIB_FILES="$(SLICE_SS_LIBS) $(SLICE_MACRO_LIBS)" SDC=$(SLICE_SDC) LAYER_RC=$(TECH_DIR)/layer_rc.tcl \
+SLICE_ENDPOINTS = LIB_FILES="$(SLICE_SS_LIBS) $(SLICE_MACRO_LIBS)" SDC=$(SLICE_SDC) \
   ENDPOINTS=100000 DETAIL_PINS=req_ready
 
 .PHONY: slice-correlation
-slice-correlation: $(TECH_DIR)/layer_rc.tcl flow/common/report_endpoints.tcl flow/tech/correlate.py
-	$(SLICE_ENDPOINTS) ODB_FILE=$(SLICE_RES)/5_1_grt.odb \
+slice-correlation: $(TECH_DIR)/layer_rc.tcl tools/estimate_rules.tcl flow/common/report_endpoints.tcl flow/tech/correlate.py
+	$(SLICE_ENDPOINTS) $(SLICE_GRT_RC) ODB_FILE=$(SLICE_RES)/5_1_grt.odb \
 	  $(LAYPNR) -threads 2 -exit flow/common/report_endpoints.tcl > $(SLICE_FLOW)/endpoints_estimated.txt 2>&1
-	$(SLICE_ENDPOINTS) ODB_FILE=$(SLICE_RES)/6_final.odb SPEF_FILE=$(SLICE_RES)/6_final.spef \
+	$(SLICE_ENDPOINTS) $(SLICE_PLACE_RC) ODB_FILE=$(SLICE_RES)/6_final.odb SPEF_FILE=$(SLICE_RES)/6_final.spef \
 	  $(LAYPNR) -threads 2 -exit flow/common/report_endpoints.tcl > $(SLICE_FLOW)/endpoints_extracted.txt 2>&1
 	python3 flow/tech/correlate.py --estimated $(SLICE_FLOW)/endpoints_estimated.txt \
 	  --extracted $(SLICE_FLOW)/endpoints_extracted.txt --limit-pct 8 --margins flow/tech/stage_margins.txt \
 	  --title "Slice: global-route estimate (5_1_grt.odb) against OpenRCX extraction (6_final.spef), SS, func; written by make slice-correlation" \
 	  --title "Layouts: 5_1_grt.odb of $$(date -u -r $(SLICE_RES)/5_1_grt.odb '+%F %H:%M') UTC, 6_final.spef of $$(date -u -r $(SLICE_RES)/6_final.spef '+%F %H:%M') UTC" \
 	  --title "Layer values: $$(sed -n 2p $(TECH_DIR)/layer_rc.tcl | cut -c3-)" \
+	  --title "Global-route estimate: the layer values, then the kit's extraction rules $(PLATFORM_DIR)/rcx_patterns.rules (tools/estimate_rules.tcl), as the flow's global-route stage" \
 	  > runs/atc_slice_correlation.txt

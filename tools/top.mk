@@ -105,7 +105,10 @@ $(TOP_CI_SYN)/atc_top.v: $(TOP_CI_SYN)/inputs.sha
 top-synth-ci: $(TOP_CI_SYN)/atc_top.v
 
 # ---------------------------------------------------------------------------
-# Layout through OpenROAD-flow-scripts on laypnr
+# Layout through OpenROAD-flow-scripts on laypnr. The global-route stage's hook
+# is tools/estimate_rules.tcl: it runs the top's own hook (grt_margins.tcl,
+# which sets the clock wire values), then has every estimate of the stage
+# follow the kit's extraction rules. Earlier stages never read the rules.
 
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/atc_top/config.mk) \
@@ -115,7 +118,9 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	TOP_SLICE_LEF=$(abspath $(TOP_SLICE_LEF)) TOP_SLICE_LIB=$(abspath $(TOP_SLICE_LIB)) \
 	TOP_SLICE_LIB_FAST=$(abspath $(TOP_SLICE_LIB_FAST)) TOP_SLICE_GDS=$(abspath $(TOP_SLICE_GDS)) \
 	TOP_TECH=$(abspath $(TECH_DIR)) \
-	DONT_USE_CELLS="$(TOP_DONT_USE_LAYOUT)"
+	DONT_USE_CELLS="$(TOP_DONT_USE_LAYOUT)" \
+	PRE_GLOBAL_ROUTE_TCL=$(abspath tools/estimate_rules.tcl) \
+	ESTIMATE_FIRST=$(abspath flow/atc_top/grt_margins.tcl)
 
 # Floorplan: netlist, constraints, settings and every floorplan hook
 TOP_FLOORPLAN_INPUTS = $(TOP_SYN)/atc_top.v $(TOP_SDC) flow/atc_top/config.mk \
@@ -207,7 +212,7 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.sha
 
 # Global route and its repair
 $(eval $(call content_stamp,$(TOP_STAMPS)/grt.sha,flow/atc_top/config.mk flow/atc_top/grt_margins.tcl \
-  flow/atc_top/clock_rc.tcl,))
+  flow/atc_top/clock_rc.tcl tools/estimate_rules.tcl $(TOP_PLATFORM)/rcx_patterns.rules,))
 
 $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/grt.sha
 	$(TOP_ORFS) do-5_1_grt > $(TOP_FLOW_DIR)/grt.log 2>&1 || { tail -20 $(TOP_FLOW_DIR)/grt.log; exit 1; }
@@ -275,20 +280,25 @@ top-cells: $(TOP_SYN)/cells.txt
 # Global-route estimate against extraction at every setup endpoint, with the
 # slice flow's layer values, not refitted for the top, into runs/; the 500
 # worst against 10%, and the global-route stage margin against setup after
-# extraction. It times the layouts as they stand and reruns no stage.
+# extraction. It times the layouts as they stand and reruns no stage. The
+# estimate is the global-route stage's: the layer values and the top's clock
+# wire values, then the kit's extraction rules (tools/estimate_rules.tcl).
 
-TOP_ENDPOINTS = LIB_FILES="$(TOP_LIBS) $(abspath $(TOP_SLICE_LIB))" SDC=$(TOP_SDC) LAYER_RC=$(TECH_DIR)/layer_rc.tcl \
+TOP_ENDPOINTS = LIB_FILES="$(TOP_LIBS) $(abspath $(TOP_SLICE_LIB))" SDC=$(TOP_SDC) \
   ENDPOINTS=100000 DETAIL_PINS="u_slice0/rst_n dma1_req_ready"
+TOP_GRT_RC = LAYER_RC=tools/estimate_rules.tcl ESTIMATE_FIRST="$(TECH_DIR)/layer_rc.tcl flow/atc_top/clock_rc.tcl" \
+  PLATFORM_DIR=$(TOP_PLATFORM)
 
 .PHONY: top-correlation
-top-correlation: $(TECH_DIR)/layer_rc.tcl flow/common/report_endpoints.tcl flow/tech/correlate.py
-	$(TOP_ENDPOINTS) ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb \
+top-correlation: $(TECH_DIR)/layer_rc.tcl tools/estimate_rules.tcl flow/common/report_endpoints.tcl flow/tech/correlate.py
+	$(TOP_ENDPOINTS) $(TOP_GRT_RC) ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb \
 	  $(LAYPNR) -threads 2 -exit flow/common/report_endpoints.tcl > $(TOP_FLOW_DIR)/endpoints_estimated.txt 2>&1
-	$(TOP_ENDPOINTS) ODB_FILE=$(TOP_RESULTS)/6_final.odb SPEF_FILE=$(TOP_RESULTS)/6_final.spef \
+	$(TOP_ENDPOINTS) LAYER_RC=$(TECH_DIR)/layer_rc.tcl ODB_FILE=$(TOP_RESULTS)/6_final.odb SPEF_FILE=$(TOP_RESULTS)/6_final.spef \
 	  $(LAYPNR) -threads 2 -exit flow/common/report_endpoints.tcl > $(TOP_FLOW_DIR)/endpoints_extracted.txt 2>&1
 	python3 flow/tech/correlate.py --estimated $(TOP_FLOW_DIR)/endpoints_estimated.txt \
 	  --extracted $(TOP_FLOW_DIR)/endpoints_extracted.txt --limit-pct 10 --margins flow/tech/stage_margins.txt \
 	  --title "Top: global-route estimate (5_1_grt.odb) against OpenRCX extraction (6_final.spef), SS, func, slice views $(TOP_SLICE_LIB); written by make top-correlation" \
 	  --title "Layouts: 5_1_grt.odb of $$(date -u -r $(TOP_RESULTS)/5_1_grt.odb '+%F %H:%M') UTC, 6_final.spef of $$(date -u -r $(TOP_RESULTS)/6_final.spef '+%F %H:%M') UTC" \
 	  --title "Layer values: $$(sed -n 2p $(TECH_DIR)/layer_rc.tcl | cut -c3-)" \
+	  --title "Global-route estimate: the layer values and the top's clock wire values, then the kit's extraction rules $(TOP_PLATFORM)/rcx_patterns.rules (tools/estimate_rules.tcl), as the flow's global-route stage" \
 	  > runs/atc_top_correlation.txt
