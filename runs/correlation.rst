@@ -3,8 +3,11 @@ Estimate against extraction, and the stage margins
 
 The requirements (Flow bring-up) ask for three measured results.
 The slice's global-route estimate must lie within 8% of extraction at its 500 worst setup paths.
-The same layer values, not refitted, must hold within 10% at the top.
+The same set-up, not refitted, must hold within 10% at the top.
 Every endpoint that meets its stage margin at global route must also meet setup at sign-off.
+
+The global-route estimate now follows the kit's OpenRCX rules (``rcx_patterns.rules`` of the platform), read by ``tools/estimate_rules.tcl`` after the layer values.
+The per-layer values of ``flow/tech/layer_rc_fitted.tcl`` stay the placement estimate's values and the hand-off's per-layer RC.
 
 .. list-table::
    :header-rows: 1
@@ -12,34 +15,58 @@ Every endpoint that meets its stage margin at global route must also meet setup 
    * - Result
      - Target
      - Previous layer values
-     - Layer values now
+     - Layer values of 73bf606
+     - Estimate now: kit's rules at global route
    * - Slice, 500 worst setup endpoints
      - within 8%
      - 500 of 500 (median +2.0%, most +6.1%)
      - 499 of 500 (median +2.3%, most +8.2%), missed by ``g_way[0].u_sram.u_ram/wd_in[59]``
-   * - Top, same values, not refitted
+     - 500 of 500 (median +0.3%, least -2.8%, most +3.2%), met
+   * - Top, same set-up, not refitted
      - within 10%
      - 496 of 500 (median +4.7%, most +13.1%)
      - 299 of 500 (median +9.7%, most +23.8%), missed
+     - 500 of 500 (median +0.5%, least -2.2%, most +5.8%), met
    * - Slice, meet the 20 ps margin at global route
      - each meets setup at sign-off
+     - 13,778 of 13,778 meet it, all meet setup
      - 13,778 of 13,778 meet it, all meet setup
      - 13,778 of 13,778 meet it, all meet setup
    * - Top, meet the 20 ps margin at global route
      - each meets setup at sign-off
      - 13,341 of 13,343 meet it, all meet setup
      - 13,322 of 13,343 meet it, all meet setup
+     - 13,341 of 13,343 meet it, all meet setup
 
 The figures of the last column are in ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt``.
-They come from ``make -f tools/slice.mk slice-correlation`` and ``make -f tools/top.mk top-correlation`` with the layer values of ``flow/tech/layer_rc_fitted.tcl``.
-The previous values are those of the set-up before this change (M2 to M5 fitted on an earlier slice, M6 and M7 as the platform's ``setRC.tcl``).
-They were timed by the same scripts, with a ``layer_rc.tcl`` that ``flow/tech/make_tech.py`` and ``flow/tech/layer_rc_fitted.tcl`` of commit 7572b1d wrote into a folder of its own.
-"Meet setup" in the margin rows means setup after extraction in the same session at each endpoint, and sign-off's own slack check on both levels (section Stage margins).
-Both sets were timed on the same layouts, which are the final layouts of ``make signoff`` copied into the build folder.
+They come from ``make -f tools/slice.mk slice-correlation`` and ``make -f tools/top.mk top-correlation``, run on 2026-12-23 at 16:00 UTC.
+The estimate there is the one the flow's global-route stage makes: the layer values of ``build/tech/layer_rc.tcl`` (and at the top the clock wire values of ``flow/atc_top/clock_rc.tcl``), then the kit's rules.
+The column before it used the layer values of commit 73bf606 alone, and the previous values are those of the set-up before that commit (M2 to M5 fitted on an earlier slice, M6 and M7 as the platform's ``setRC.tcl``).
+All three sets were timed by the same scripts on the same layouts, which are the final layouts of ``make signoff`` copied into the build folder.
 The slice's 5_1_grt.odb and 6_final.spef date from 2026-12-23 07:59 UTC and the top's from 08:15 and 08:16 UTC.
-No stage was run again.
-The estimate is made afresh at global route on the saved 5_1_grt.odb with each set of values.
-That is enough for the correlation, but the layouts were repaired against the previous values.
+No stage was run again for the correlation.
+The estimate is made afresh at global route on the saved 5_1_grt.odb with each set-up.
+The layouts were repaired against the previous values, not against the estimate now.
+
+With the kit's rules the requirement is met at both levels.
+The per-layer values themselves, used at global route, miss the top figure (299 of 500); the flow no longer uses them there.
+
+The global-route estimate
+-------------------------
+
+The flow's global-route stage of each level runs the block's own hook and then ``tools/estimate_rules.tcl``, which names the kit's rules for every estimate that follows.
+The rules are the platform's ``rcx_patterns.rules``, named from the platform folder at run time and never copied.
+They are the same file that OpenRCX extracts 6_final.spef with, so the estimate and the extraction take their capacitance from one source.
+Placement, clock-tree and synthesis estimates keep the per-layer values: the rules also change placement estimates, so no stage before global route reads them.
+Under the rules, the per-layer values and the clock wire values no longer change the global-route estimate.
+The top's estimate with and without ``flow/atc_top/clock_rc.tcl`` gives the same endpoint report.
+
+The rules follow each wire's real neighbours, which the per-layer values cannot.
+The per-layer values carry the slice's neighbour density (capacitance scale 0.80) to every layer, and the top's sparse M6 and M7 wiring fits a scale of 0.45 (section Top misses with the per-layer values).
+With the rules, the launching clock's latency at ``u_core_reset_sync.rst_n_sync/CLK`` reads 647.2 ps at global route against 645.8 ps extracted (+0.2%); with the values of 73bf606 it read 777.9 ps (+20%).
+The reset-spine endpoint ``u_slice0/rst_n`` reads 1082.3 ps against 1023.2 ps (+5.8%, was +23.8%).
+The rest of its error is on the spine net: the estimate's load on ``slice_reset_root/Y`` is 47.74 fF against 42.88 fF extracted.
+The slice's earlier miss, ``g_way[0].u_sram.u_ram/wd_in[59]``, reads +3.2% (was +8.2%).
 
 How endpoints are paired
 ------------------------
@@ -71,7 +98,8 @@ Read again, it reads 57.2 ps, the figure of the flat check's views session (``ru
 Layer values
 ------------
 
-Every routing layer (M2 to M7) now takes one derivation.
+The per-layer values are the placement estimate's values and the hand-off's per-layer RC.
+Every routing layer (M2 to M7) takes one derivation (commit 73bf606).
 Its value is the kit's OpenRCX rule for a wire between two neighbours at minimum spacing, over the layer below and under the layer above, times one scale for capacitance and one for resistance.
 The scales are fitted to the extraction of the slice's final layout, 8,649 signal nets of 5 um or more.
 The fit is each net's SPEF total against its DEF wire length per layer weighted by the rule, plus a term a via (``flow/tech/fit_rc.py``, ``make tech-fit``).
@@ -147,55 +175,67 @@ The last C column is a fit to the top's own extraction (17,694 nets), made only 
 It gives the top a capacitance scale of 0.45 against the slice's 0.80.
 M6 and M7 carry 72% of the top's signal wire, and its extraction finds fewer neighbours along them than the slice's M2 to M5 have.
 
-Top misses and their cause
---------------------------
+Top misses with the per-layer values
+------------------------------------
 
-With the values now, 201 of the 500 worst top endpoints lie outside 10%, all of them estimated high.
+This section explains the 299 of 500 of the layer values of 73bf606, which the flow no longer uses at global route.
+
+With the values of 73bf606, 201 of the 500 worst top endpoints lie outside 10%, all of them estimated high.
 The cause is the wire.
 The derived values carry the slice's neighbour density (capacitance scale 0.80) to every layer, M6 and M7 included (0.199 and 0.220 fF/um).
 The top's own extraction fits a scale of 0.45, with M6 at 0.105 and M7 at 0.133 fF/um.
 The launching clock's latency is estimated high for the same reason: at ``u_core_reset_sync.rst_n_sync/CLK`` it reads 777.9 ps against 645.8 ps extracted (+20%), and 719.0 ps (+11%) with the previous values.
 The previous values met the top better because the platform's M6 and M7 values (0.176 and 0.147 fF/um) lie below the dense rule.
 A per-layer set fitted at the slice's density overestimates the top's wire capacitance by the ratio of the two scales, about 1.8.
-The requirement is missed with the values now, and with the previous ones (496 of 500).
+With per-layer values alone the requirement is missed, with those of 73bf606 and with the previous ones (496 of 500).
 
 The five reset-spine endpoints (``u_slice0/rst_n``, ``u_slice1/rst_n``, ``dma0_req_ready``, ``dma1_req_ready``, ``dma2_req_ready``) were +10.4% to +13.1% with the previous values.
 At ``u_slice0/rst_n`` the estimate was 73.2 ps high on the launching clock and 60.7 ps high on the data.
 The data part is the path's global route, not the layer value.
-The spine net ``slice_reset_spine`` is routed as 188.4 um (140.4 um on M6, 28.1 um on M7) with 40.65 fF extracted, which is 0.216 fF/um, above both the previous M6 value and the value now.
+The spine net ``slice_reset_spine`` is routed as 188.4 um (140.4 um on M6, 28.1 um on M7) with 40.65 fF extracted, which is 0.216 fF/um, above both the previous M6 value and that of 73bf606.
 Its global-route guides in 5_1_grt.odb cover 181.3 um on M6 and 114.6 um on M7, so the route at that stage spans both layers over most of the run.
 With the previous values, the estimate's load on ``slice_reset_root/Y`` is 48.54 fF against 42.88 fF extracted, and on ``slice_reset_column1_2305/Y`` 49.05 fF against 37.35 fF.
-With the values now, four of the five are among the 500 worst at +21.9% to +23.8%.
+With the values of 73bf606, four of the five are among the 500 worst at +21.9% to +23.8%.
 ``dma2_req_ready`` (181.6 ps extracted) is no longer among the 500 worst.
 
 Stage margins
 -------------
 
 The setup margin of the global-route stage is 20 ps (``flow/tech/stage_margins.txt``).
-At the slice every endpoint meets it, and every one meets setup after extraction.
-The worst is ``req_ready``: 37.9 ps at global route, 35.6 ps extracted.
-At the top 13,322 endpoints meet it and every one meets setup after extraction.
-The 21 below it also meet setup after extraction, among them ``dma1_req_ready`` (-105.6 ps at global route, +57.2 ps extracted) and ``dma0_req_ready`` (-70.8 ps, +80.9 ps).
-With the previous values, 2 were below it (``dma1_req_ready`` -26.4 ps and ``dma0_req_ready`` +3.8 ps).
+With the estimate now, every slice endpoint meets it, and every one meets setup after extraction.
+The worst is ``req_ready``: 38.5 ps at global route, 35.6 ps extracted.
+At the top 13,341 endpoints meet it and every one meets setup after extraction.
+The 2 below it also meet setup after extraction: ``dma1_req_ready`` (-10.1 ps at global route, +57.2 ps extracted) and ``dma0_req_ready`` (+14.9 ps, +80.9 ps).
+Their arrivals are within the limit (+5.5% each).
+Their slack moves more than their arrival because an output's budget counts from the mean clock arrival, which is estimated too.
+With the values of 73bf606, 21 were below the margin, and with the previous values the same 2 (-26.4 ps and +3.8 ps).
 No endpoint misses setup after extraction, so no endpoint can fail the result.
 The result holds on these layouts, but it has not been tested by a failing endpoint.
 
 .. list-table:: Extracted less global-route slack at the 500 worst
    :header-rows: 1
 
-   * - Level and values
+   * - Level and estimate
      - Median
      - Least
      - Most
-   * - Slice, values now
+   * - Slice, kit's rules (now)
+     - +1.6 ps
+     - -34.9 ps
+     - +39.6 ps
+   * - Slice, values of 73bf606
      - +10.5 ps
      - -48.0 ps
      - +67.4 ps
+   * - Top, kit's rules (now)
+     - +7.6 ps
+     - -48.4 ps
+     - +67.2 ps
    * - Top, previous values
      - +19.0 ps
      - -61.7 ps
      - +89.8 ps
-   * - Top, values now
+   * - Top, values of 73bf606
      - +60.2 ps
      - -9.1 ps
      - +162.8 ps
@@ -213,18 +253,108 @@ Sign-off picks that register over every corner it loads, and at the top it picks
 Register-to-register endpoints do not depend on that pick.
 The slice's four worst of them read 1.8 to 6.4 ps better in sign-off than in this session (``u_miss_table.parked_count[16][5]``: +64.2 ps against +58.3 ps).
 
-A change of layer values
-------------------------
+Repair at global route with the estimate now
+--------------------------------------------
+
+``make -f tools/slice.mk slice-grt THREADS=2`` ran the slice from synthesis through global route on 2026-12-23 at 16:01 UTC, with the layer values of 73bf606 through the clock tree and the kit's rules at global route.
+It took 1 min 36 s.
+The global-route stage then ran twice more, once after a one-line change of ``tools/estimate_rules.tcl`` and once after its undoing; each time only that stage reran, with the same figures.
+Detailed route was not run, so this layout has no extraction and no correlation.
+A control ran the global-route stage alone on the same 4_cts.odb without the rules, in a folder of its own.
+The copied layout is the final layout measured above, made with the previous values throughout.
+
+.. list-table:: Slice at the end of global route
+   :header-rows: 1
+
+   * - Figure
+     - Copied layout (previous values)
+     - This run (73bf606, rules at global route)
+     - Control (73bf606, no rules)
+   * - Worst setup slack, stage's own figures (``5_1_grt.json``)
+     - +32.1 ps
+     - +14.5 ps
+     - +3.0 ps
+   * - Setup TNS, the same
+     - 0
+     - 0
+     - 0
+   * - Worst hold slack, the same
+     - +13.5 ps
+     - +13.4 ps
+     - +13.5 ps
+   * - Hold buffers inserted at global route
+     - 469
+     - 403
+     - 657
+   * - Standard cells after global route
+     - 33,693
+     - 33,436
+     - 34,059
+   * - Worst setup slack after the setup repair, before the hold repair
+     - +32.1 ps
+     - +40.2 ps
+     - +65.1 ps
+   * - ``timing_5_1_grt.txt``, SS, func: worst setup slack on the kit's rules
+     - +40.3 ps
+     - +9.5 ps
+     - -3.6 ps (TNS -3.6 ps)
+   * - The same on the layer values of 73bf606
+     - +38.2 ps
+     - +2.4 ps
+     - -15.9 ps (TNS -35.5 ps)
+   * - The same, worst hold slack on the kit's rules
+     - +34.8 ps
+     - +32.9 ps
+     - +35.0 ps
+
+The stage's own figures come from the flow's report at the end of the stage, with the flow-mode constraints.
+The ``timing_5_1_grt.txt`` rows come from ``flow/common/report_timing.tcl`` in func mode at SS, as ``make slice-grt`` writes it, run by hand on the other two layouts.
+In this run the worst endpoints at the end are ``g_way[2].u_sram.u_ram/ce_in`` (+9.5 ps) and ``g_way[3].u_sram.u_ram/ce_in`` (+11.0 ps), on the SRAM clock branch that runs 58 ps ahead of the flops.
+Both runs from 4_cts.odb end below the 20 ps setup margin: the setup repair reaches the margin, and the hold repair and the incremental route after it take the slack back down.
+The rules end the stage 11.5 ps better than the layer values of 73bf606 (stage's figures), with 254 fewer hold buffers and 623 fewer cells.
+The copied layout ends the stage 17.6 ps above this run, but its netlist and placement came from the previous values, so the two differ in more than the global-route estimate.
+
+The same step was tried at the top, on the copied top's 4_cts.odb, in a folder of its own (2026-12-23, 16:04 UTC, 57 s, 2 threads).
+The top's later stages were not run.
+
+.. list-table:: Top at the end of global route, from the same 4_cts.odb
+   :header-rows: 1
+
+   * - Figure
+     - Copied layout (previous values)
+     - Kit's rules at global route
+   * - Worst setup slack, stage's own figures
+     - -1.1 ps (TNS -1.1 ps, at ``dma1_req_ready``)
+     - +22.0 ps (TNS 0)
+   * - Worst hold slack, the same
+     - +10.6 ps
+     - +12.8 ps
+   * - Buffers inserted by the design repair at global route
+     - 4,992
+     - 2,658
+   * - Hold buffers inserted at global route
+     - 4,809
+     - 4,235
+   * - Standard cells after global route
+     - 55,452
+     - 52,568
+
+Under the rules the top's design repair at global route inserts 2,658 buffers against 4,992.
+
+A change of layer values or of the rules
+----------------------------------------
 
 ``flow/tech/layer_rc_fitted.tcl`` is a flow input.
 ``make tech`` writes it into ``build/tech/layer_rc.tcl``, which is an input of synthesis and of the floorplan stamp at both levels.
 A change therefore reruns every stage of the slice, its views, and then every stage of the top.
-The layouts measured here were not rebuilt.
-The next run repairs against the values now, which at the top puts 21 endpoints below the global-route margin that extraction passes with 57 ps or more.
+``tools/estimate_rules.tcl`` and the kit's ``rcx_patterns.rules`` are inputs of the global-route stamp of both levels.
+A change of either reruns global route and every later stage, and nothing before it.
+The layouts measured for the correlation were not rebuilt.
 
 Rerunning
 ---------
 
 ``make -f tools/slice.mk slice-correlation`` and ``make -f tools/top.mk top-correlation`` time the layouts in the build folder as they stand, in under 10 s each, and rerun no stage.
-They write ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt``, whose header names the layouts' dates and the layer values used.
+They need the level's 5_1_grt.odb, 6_final.odb and 6_final.spef.
+They write ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt``, whose header names the layouts' dates, the layer values and the estimate used.
 ``make signoff`` runs both after the final layouts.

@@ -1,6 +1,8 @@
 # Setup arrival and slack at every endpoint of a saved stage, slow corner,
 # func mode, with extracted parasitics (SPEF_FILE) or the global-route
-# estimate; DETAIL_PINS names endpoints whose full paths follow
+# estimate; DETAIL_PINS names endpoints whose full paths follow.
+# LAYER_RC sets the wires' values. For the estimate the make targets name the
+# global-route stage's own set-up there, so both time the same estimate.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }

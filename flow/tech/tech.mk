@@ -34,10 +34,12 @@ tech-fit:
 	  --via-resistance V1=0.0172 V2=0.0172 V3=0.0172 V4=0.0118 \
 	  --source "$(FIT_SOURCE)" --out flow/tech/layer_rc_fitted.tcl
 
-# Set-up for the next blocks: cell lists, per-layer RC and stage margins
+# Set-up for the next blocks: cell lists, per-layer RC, stage margins, and the
+# step that has global-route estimates follow the kit's extraction rules
 HANDOFF_SETUP ?= build/handoff/setup
 HANDOFF_SETUP_FILES = $(TECH_DIR)/dont_use.txt $(TECH_DIR)/clock_cells.txt $(TECH_DIR)/layer_rc.tcl \
-                      $(TECH_DIR)/stage_margins.tcl $(TECH_DIR)/tech.mk flow/tech/stage_margins.txt
+                      $(TECH_DIR)/stage_margins.tcl $(TECH_DIR)/tech.mk flow/tech/stage_margins.txt \
+                      tools/estimate_rules.tcl
 
 .PHONY: tech-handoff
 tech-handoff: $(HANDOFF_SETUP_FILES)
