@@ -203,6 +203,9 @@ def main():
             sys.exit(f"make_tech: no {vt_word} SS libraries in {lib_dir}")
         for lib in files:
             names.update(liberty_cells(lib))
+    # A sorted list, so that every output is the same from run to run
+    # (a set's order changes with Python's hash seed)
+    names = sorted(names)
 
     # Cells barred everywhere, and scan flops barred in synthesis
     barred = {}
