@@ -28,7 +28,7 @@ HANDOFF_TOP_GDS   ?= build/flow_top/results/asap7/atc_top/base/6_final.gds
 # Flow set-up files for the next blocks (don't-use list, clock cells, layer RC,
 # stage margins) go into build/handoff/setup/ by a target of their own; name it
 # here and make handoff builds it and lists its files in the manifest.
-HANDOFF_SETUP_TARGET ?=
+HANDOFF_SETUP_TARGET ?= tech-handoff
 
 # ------------------------------------------------------------------------------
 # Settings
