@@ -2,6 +2,8 @@
 include = "signoff/atc_slice.limits.toml"
 design = "designs/atc_slice.json"
 
+# Layout after the post-route ECO stage (make slice-eco), which writes the final
+# stage's names anew; the netlist is synthesis's
 [files]
 synth = "build/syn_slice/atc_slice.v"
 def = "build/flow_slice/atc_slice_6_final.def"

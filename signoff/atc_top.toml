@@ -3,6 +3,8 @@ include = ["signoff/atc_top.limits.toml", "flow/atc_top/power_sources.toml"]
 design = "designs/atc_top.json"
 patience = 4
 
+# Layout after the post-route ECO stage (make top-eco), which writes the final
+# stage's names anew; the netlist is synthesis's
 [files]
 synth = "build/syn_top/atc_top.v"
 def = "build/flow_top/atc_top_final.def"
