@@ -5,13 +5,15 @@
 #                    whole sign-off of atc_slice and of atc_top, one after the
 #                    other, each recorded in runs/signoff.csv
 #
-# Each step is a target of tools/slice.mk, tools/top.mk, tools/checks.mk or
-# tools/eqcheck.mk; stages whose inputs are unchanged are not run again.
+# Each step is a target of tools/slice.mk, tools/eco.mk, tools/top.mk,
+# tools/checks.mk or tools/eqcheck.mk; stages whose inputs are unchanged are
+# not run again. Each level's ECO stage follows its final stage, so the slice's
+# views and everything after them come from the ECO'd layouts.
 # The target goes on past a failing step, so that every result is made, and
 # fails at the end when any step failed.
 
-RELEASE_STEPS = slice-place slice-final slice-views slice-final-picture slice-clock-report slice-correlation \
-                top-final top-place-report top-final-picture top-power-sources top-correlation top-clock-report \
+RELEASE_STEPS = slice-place slice-final slice-eco slice-views slice-final-picture slice-clock-report slice-correlation \
+                top-final top-eco top-place-report top-final-picture top-power-sources top-correlation top-clock-report \
                 checks check-cases eqcheck eqcheck-bad flat-timing check-ir cell-report clock-reports
 
 .PHONY: signoff signoff-slice signoff-top
