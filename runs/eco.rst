@@ -175,6 +175,7 @@ Against the whole sign-off of the final stage's slice (``runs/signoff_atc_slice.
      - 7 of 7
 
 The DRC deck ran on 45 of the die's 225 windows, as sign-off draws them.
+A second draw, ``signoff run signoff/atc_slice.toml --only drc --seed 2 -j 2 --out build/so-slice-eco-drc2``, on the GDS of the second default run (same DEF as above), passed too: 3 of 3 items, 0 violations, 15,154 stock markers not judged, 798 s, another 45 of the 225 windows.
 
 The top, on the ECO's output (``atc_top_final.def`` ``5c33e0f9...``), with the slice's views written anew from the ECO'd slice by ``make slice-views THREADS=2`` after the top's ECO:
 
@@ -226,7 +227,7 @@ Not done
 * The top's layout was not redone from floorplan on the new slice views. ``make signoff`` does that, since the top's floorplan stamp holds the views.
 * The DRT-1231 retry and the unlocked ``detailed_placement`` fallback did not occur in any run, so those branches of ``flow/common/eco.tcl`` are untested.
 * No equivalence check ran on the ECO'd netlists; ``make signoff`` runs ``eqcheck-slice-final`` and ``eqcheck-top-final`` on them.
-* The slice's ``drc`` judged 45 of 225 windows (sign-off's draw).
+* The slice's ``drc`` judged two draws of 45 of its 225 windows; the rest were not judged.
 
 Found while testing
 -------------------
