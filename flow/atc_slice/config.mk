@@ -27,13 +27,17 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export LAYER_PARASITICS_FILE = $(SLICE_TECH)/layer_rc.tcl
 export SLICE_STAGE_MARGINS   = $(SLICE_TECH)/stage_margins.tcl
 
-# Outline: square core of 140.400 um (2600 sites by 520 rows), 1.08 um margin.
-# The placed slice on RTL 618d2cd used 10,185.5 um2 of cells, taps and SRAMs,
-# so 53.0% needs 19,218 um2, a side of 138.63 um. A side that is a multiple of
-# 2.16 um lies on the site (0.054), row (0.27) and M2 to M5 track (0.036,
-# 0.048) grids; the next one up is 140.40 um (51.7%).
-export DIE_AREA  = 0 0 142.560 142.560
-export CORE_AREA = 1.080 1.080 141.480 141.480
+# Outline: core 142.020 x 139.860 um (2630 sites by 518 rows) in a die of
+# 142.560 x 140.400 um, 0.27 um margin all round (5 sites, 1 row).
+# The routed slice on RTL 574f60c used 10,521.4 um2 of cells, taps and SRAMs
+# (sign-off's utilisation_pct 53.38% on the 140.40 um square core), so 53.0%
+# needs 19,852 um2 of core. The die is held to 19,650 to 20,100 um2, which
+# leaves no room for the old 1.08 um margin. Die sides are multiples of 2.16 um
+# (site 0.054, row 0.27, M2 to M5 tracks 0.036 and 0.048), so the copies at the
+# top, placed on that grid and mirrored about X, keep every track. The core
+# gives 53.0% on that area and the die 20,015 um2.
+export DIE_AREA  = 0 0 142.560 140.400
+export CORE_AREA = 0.270 0.270 142.290 140.130
 
 # Floorplan hooks: stage margins, scan swap, SRAMs, taps, grid
 export PRE_FLOORPLAN_TCL   = $(SLICE_HOOK_DIR)/floorplan_margins.tcl

@@ -40,10 +40,17 @@ set places [list \
   [list [lindex $srams 2] $pair_east R180] \
   [list [lindex $srams 3] [expr {$pair_east + $sram_width + $channel}] MX]]
 
+# The row of SRAMs stands 1.08 um above the core's bottom edge. The strip below
+# carries M2 and M4 wires from one pin channel to the next, which cannot cross
+# an SRAM on M1 to M4. With the SRAMs on the core edge and a 0.27 um margin
+# below, the chip enable of way 3 ran round the SRAMs and read 286 ps on one gate.
+set sram_lift 1.08
+set sram_bottom [expr {$core_bottom + $sram_lift}]
+
 # Place and fix; place_macro moves each to the nearest place where its pins lie on tracks
 foreach place $places {
   lassign $place name x orient
-  place_macro -macro_name $name -location [list $x $core_bottom] -orientation $orient
+  place_macro -macro_name $name -location [list $x $sram_bottom] -orientation $orient
   set inst [$block findInst $name]
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
