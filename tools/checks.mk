@@ -167,12 +167,18 @@ flat-timing:
 IR_OUT = $(CHECKS2_OUT)/ir
 IR_ENV = IR_LIBS="$(call kit_corner_libs,TT)"
 
+# Workload power of each level from sign-off's power check (power/instances.tsv);
+# the folders of the last whole sign-off of each level by default
+IR_SLICE_POWER ?= build/signoff/atc_slice/power/instances.tsv
+IR_TOP_POWER   ?= build/signoff/atc_top/power/instances.tsv
+IR_SLICE_LOADS  = $(IR_OUT)/ir_slice_loads.txt
+
 IR_SLICE = $(IR_ENV) IR_LEVEL=slice IR_DB=$(FLAT_SLICE_RESULTS)/6_final.odb \
-  IR_SDC=constraints/atc_slice.sdc IR_SPEF=$(FLAT_SLICE_RESULTS)/6_final.spef \
+  IR_POWER=$(IR_SLICE_POWER) IR_LOADS=$(IR_SLICE_LOADS) \
   IR_REPORT=$(IR_OUT)/ir_slice.txt \
   $(LAYPNR) -threads 3 -exit checks/ir_drop.tcl
 IR_TOP = $(IR_ENV) IR_LEVEL=top IR_DB=$(FLAT_TOP_RESULTS)/6_final.odb \
-  IR_SDC=constraints/atc_top.sdc IR_SPEF=$(FLAT_TOP_RESULTS)/6_final.spef \
+  IR_POWER=$(IR_TOP_POWER) IR_LOADS=$(IR_SLICE_LOADS) \
   IR_SOURCES=flow/atc_top/power_sources.toml IR_SLICE_REPORT=$(IR_OUT)/ir_slice.txt \
   IR_LAYER_RC=flow/atc_top/supply_rc.tcl IR_REPORT=$(IR_OUT)/ir_top.txt \
   $(LAYPNR) -threads 3 -exit checks/ir_drop.tcl
@@ -293,11 +299,19 @@ check-cases-flat:
 
 # A slice report whose VDD drop, with a top's that is within its share, sums
 # past the limit
+# A slice loads file cut short, without its last lines: the top's check must
+# fail on the VDD loads, which then no longer add up to the slice's power.
+# Needs the slice's loads from make check-ir.
+IR_CUT_LOADS = $(CASES2_OUT)/ir_loads_cut.txt
+
 .PHONY: check-cases-ir
 check-cases-ir:
 	mkdir -p $(CASES2_OUT)
 	$(call check_must_fail,$(CASES2_OUT)/ir_over.log,VDD sum,\
 	  python3 checks/ir_sum.py tests/cases/ir_slice_over.txt tests/cases/ir_top_within.txt)
+	python3 tests/cases/ir_cut_loads.py $(IR_SLICE_LOADS) $(IR_CUT_LOADS)
+	$(call check_must_fail,$(CASES2_OUT)/ir_loads_cut.log,VDD loads,\
+	  $(subst IR_LOADS=$(IR_SLICE_LOADS),IR_LOADS=$(IR_CUT_LOADS),$(subst $(IR_OUT)/ir_top.txt,$(CASES2_OUT)/ir_top_cut.txt,$(IR_TOP))))
 
 check-cases:
 	status=0; \
