@@ -1,0 +1,55 @@
+# Mutant cases: each survivor of sign-off's mutants check that has a directed
+# bench case of its own is applied by hand to a copy of the RTL
+# (tools/mutant_copy.py), and the run that holds the case must pass on the RTL
+# and fail on the copy with a BENCH FAIL of the bench's own checks.
+#
+#   make mutant-cases     builds the bench on the RTL and on each copy, runs
+#                         the named test on each, and passes when each run
+#                         passes on the RTL and fails on its copy
+#
+# The bench is built without the RTL's assertions (--no-assert), as sign-off
+# simulates its mutants: an RTL assertion is no catch there.
+#
+# Case          mutant (last whole sign-off)                       run
+# wc_duplicate  top #90, walker check_pending PASID compare stuck 0  test=walkcache
+# large_page    top #98, u_slice6 large-page flag on installs        test=inval
+# fill_queue    top #101, u_slice1 fill-queue place 15 compare stuck 1 test=refill
+# pool_slot_15  slice #98, slot_before[15] stuck at 1                test=inval
+# cfg_before    slice #10, u_slice0 cfg_before_q next value inverted test=inval
+
+MUTANT_OUT      = build/mutant-cases
+MUTANT_VERILATE = verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module atc_top_tb
+MUTANT_CASES    = wc_duplicate:walkcache large_page:inval fill_queue:refill pool_slot_15:inval cfg_before:inval
+
+# The bench's file list with the RTL taken from another folder
+# $(call mutant_filelist,RTL_DIR,OUT)
+mutant_filelist = sed -e "s|^rtl/|$(1)/|" tb/atc_top_tb.f > $(2)
+
+.PHONY: mutant-cases
+mutant-cases:
+	rm -rf $(MUTANT_OUT) && mkdir -p $(MUTANT_OUT)
+	# Bench on the RTL, without assertions
+	$(MUTANT_VERILATE) -f tb/atc_top_tb.f --Mdir $(MUTANT_OUT)/rtl > $(MUTANT_OUT)/rtl_build.log 2>&1
+	# One copy of the RTL and one bench for each case
+	for pair in $(MUTANT_CASES); do \
+	  case=$${pair%%:*}; \
+	  python3 tools/mutant_copy.py $$case rtl $(MUTANT_OUT)/rtl_$$case || exit 1; \
+	  $(call mutant_filelist,$(MUTANT_OUT)/rtl_$$case,$(MUTANT_OUT)/$$case.f); \
+	  $(MUTANT_VERILATE) -f $(MUTANT_OUT)/$$case.f --Mdir $(MUTANT_OUT)/$$case > $(MUTANT_OUT)/$${case}_build.log 2>&1 || exit 1; \
+	done
+	# Each run passes on the RTL and fails on its copy
+	status=0; \
+	for pair in $(MUTANT_CASES); do \
+	  case=$${pair%%:*}; test=$${pair##*:}; \
+	  $(MUTANT_OUT)/rtl/Vatc_top_tb +test=$$test > $(MUTANT_OUT)/$${case}_rtl.log 2>&1; \
+	  if grep -q "BENCH PASS" $(MUTANT_OUT)/$${case}_rtl.log; then rtl=pass; else rtl=fail; status=1; fi; \
+	  $(MUTANT_OUT)/$$case/Vatc_top_tb +test=$$test > $(MUTANT_OUT)/$${case}_mutant.log 2>&1; \
+	  if grep -q "BENCH FAIL" $(MUTANT_OUT)/$${case}_mutant.log; then mutant=fail; else mutant=pass; status=1; fi; \
+	  echo "$$case test=$$test: RTL $$rtl (expected pass), mutant $$mutant (expected fail)"; \
+	  grep -m1 "BENCH FAIL" $(MUTANT_OUT)/$${case}_mutant.log; \
+	done; \
+	exit $$status
+
+# tools/mutant_copy.py also writes the copies of the two survivors that have no
+# bench case yet, free_race (slice #17) and retired (slice #19); they are not in
+# MUTANT_CASES, because no run fails on them.
