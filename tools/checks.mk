@@ -79,9 +79,17 @@ RESET_X_BENCH = tb/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_R.sv tb/a
 RESET_X_SIM   = $(POPPY) sim --threads 2 --timescale 1ns/1ps --top atc_top_xcheck_tb --seed 1
 
 .PHONY: check-reset-x
+# Three runs: both resets together, rst_n alone, and msg_rst_n alone after both
+RESET_X_MODES = both core message
+
 check-reset-x:
 	mkdir -p $(CHECKS_OUT)
-	$(call check_run,$(CHECKS_OUT)/reset_x.log,$(RESET_X_SIM) $(RESET_X_RTL) $(RESET_X_BENCH))
+	status=0; \
+	for mode in $(RESET_X_MODES); do \
+	  echo "== reset mode $$mode"; \
+	  ( $(call check_run,$(CHECKS_OUT)/reset_x_$$mode.log,$(RESET_X_SIM) +reset=$$mode $(RESET_X_RTL) $(RESET_X_BENCH)) ) || status=1; \
+	done; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Scan flush of the routed netlists: chains traced in the netlist, then shifted
