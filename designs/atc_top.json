@@ -38,6 +38,13 @@
     "active": "low",
     "sync": false
   },
+  "more_resets": [
+    {
+      "port": "msg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "atc_top_tb",
     "files": [
