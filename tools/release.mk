@@ -1,9 +1,12 @@
 # Every result from committed files, in one command:
 #
 #   make signoff     both levels from RTL to GDS, their views, reports and
-#                    pictures, the own checks and equivalence checks, then the
-#                    whole sign-off of atc_slice and of atc_top, one after the
-#                    other, each recorded in runs/signoff.csv
+#                    pictures; then the whole sign-off of atc_slice and of
+#                    atc_top, one after the other, each recorded in
+#                    runs/signoff.csv, with the own checks and equivalence
+#                    checks running beside them (build/logs/release_checks.log);
+#                    last the IR stand-in and the excerpts, which read the
+#                    sign-off runs
 #
 # Each step is a target of tools/slice.mk, tools/eco.mk, tools/top.mk,
 # tools/checks.mk or tools/eqcheck.mk; stages whose inputs are unchanged are
@@ -12,14 +15,39 @@
 # The target goes on past a failing step, so that every result is made, and
 # fails at the end when any step failed.
 
-RELEASE_STEPS = slice-place slice-final slice-eco slice-views slice-final-picture slice-clock-report slice-correlation \
-                top-final top-eco top-place-report top-final-picture top-power-sources top-correlation top-clock-report \
-                checks check-cases eqcheck eqcheck-bad flat-timing check-ir cell-report clock-reports
+# Layouts, views, pictures and reports, in order
+LAYOUT_STEPS = slice-place slice-final slice-eco slice-views slice-final-picture slice-clock-report slice-correlation \
+               top-final top-eco top-place-report top-final-picture top-power-sources top-correlation top-clock-report
+
+# Own checks and equivalence checks of the layouts; they run beside the two
+# whole sign-offs, which stay one after the other
+CHECK_STEPS = checks check-cases review-cases eqcheck eqcheck-bad flat-timing cell-report clock-reports
+
+# Steps that read the sign-off runs' power files and reports
+AFTER_STEPS = check-ir check-excerpts signoff-excerpts ir-rows
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
+	mkdir -p build/logs
 	status=0; \
-	for step in $(RELEASE_STEPS) check-excerpts signoff-slice signoff-top signoff-excerpts ir-rows; do \
+	for step in $(LAYOUT_STEPS); do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	( for step in $(CHECK_STEPS); do \
+	    echo "== $$step"; \
+	    $(MAKE) --no-print-directory $$step || echo "FAIL $$step"; \
+	  done > build/logs/release_checks.log 2>&1; \
+	  grep -q '^FAIL ' build/logs/release_checks.log && exit 1; exit 0 ) & \
+	checks_pid=$$!; \
+	for step in signoff-slice signoff-top; do \
+	  echo "== $$step"; \
+	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
+	done; \
+	wait $$checks_pid || status=1; \
+	echo "== own checks (build/logs/release_checks.log)"; \
+	grep -E '^(== |FAIL )' build/logs/release_checks.log; \
+	for step in $(AFTER_STEPS); do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
