@@ -44,16 +44,27 @@ check_item utilization [expr {$utilization <= $utilization_limit}] \
   [format "%.2f %% (%.1f um2 of cells, taps and SRAMs in a %.1f um2 core; limit %.1f %%)" \
      $utilization $used_area $core_area $utilization_limit]
 
-# SRAMs: four in a row on the core's south edge
+# SRAMs: four in one row 1.08 um above the core's south edge (the plan's
+# outline: the strip below the row carries wires between the pin channels).
+# place_macro puts each SRAM's pins on tracks, which may lift it by less
+# than 0.1 um more.
+set sram_row_offset 1.08
+set sram_row_snap 0.1
+set sram_row_y ""
 set srams [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $srams]
 set row_ok [expr {[llength $srams] == 4}]
 set lines {}
 set previous_right ""
 foreach sram $srams {
   set box [$sram getBBox]
-  if {[$box yMin] != [$core yMin]} {
+  set lift [um [expr {[$box yMin] - [$core yMin]}]]
+  if {$lift < $sram_row_offset - 0.0005 || $lift > $sram_row_offset + $sram_row_snap} {
     set row_ok 0
   }
+  if {$sram_row_y ne "" && [$box yMin] != $sram_row_y} {
+    set row_ok 0
+  }
+  set sram_row_y [$box yMin]
   if {$previous_right ne "" && [$box xMin] < $previous_right} {
     set row_ok 0
   }
@@ -61,7 +72,7 @@ foreach sram $srams {
   lappend lines [format "%s %s x %.3f to %.3f um, y %.3f to %.3f um" [$sram getName] [$sram getOrient] \
     [um [$box xMin]] [um [$box xMax]] [um [$box yMin]] [um [$box yMax]]]
 }
-check_item sram_row $row_ok [format "%d SRAMs, core south edge at y %.3f um" [llength $srams] [um [$core yMin]]]
+check_item sram_row $row_ok [format "%d SRAMs in one row %.2f to %.2f um above the core south edge at y %.3f um" [llength $srams] $sram_row_offset [expr {$sram_row_offset + $sram_row_snap}] [um [$core yMin]]]
 foreach line $lines {
   check_note $line
 }

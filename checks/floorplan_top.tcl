@@ -123,7 +123,7 @@ foreach line $lines {
 # slice 2c on the west half of column c, slice 2c+1 on the east half.
 proc expected_side {name} {
   if {[regexp {^dma([0-9]+)_} $name]} { return north }
-  if {[regexp {^(ats_|pt_in|msg_clk)} $name]} { return west }
+  if {[regexp {^(ats_|pt_in|msg_clk|msg_rst_n)} $name]} { return west }
   if {[regexp {^(pt_out|m_axi_)} $name]} { return east }
   if {[regexp {^(clk|rst_n|scan_en|scan_in|scan_out)} $name]} { return south }
   return unassigned
