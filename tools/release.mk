@@ -21,10 +21,14 @@ LAYOUT_STEPS = slice-place slice-final slice-eco slice-views slice-final-picture
 
 # Own checks and equivalence checks of the layouts; they run beside the two
 # whole sign-offs, which stay one after the other
-CHECK_STEPS = checks check-cases review-cases eqcheck eqcheck-bad flat-timing cell-report clock-reports
+# (the checks and check-cases of tools/checks.mk, but the IR stand-in and its
+# case, which need the sign-off runs' power files)
+CHECK_STEPS = check-floorplan-slice check-floorplan-top check-vt check-reset-x check-scan-slice check-scan-top \
+              check-cases-slice check-cases-top check-cases-vt check-cases-reset-x check-cases-scan check-cases-flat \
+              review-cases eqcheck eqcheck-bad flat-timing cell-report clock-reports
 
 # Steps that read the sign-off runs' power files and reports
-AFTER_STEPS = check-ir check-excerpts signoff-excerpts ir-rows
+AFTER_STEPS = check-ir check-cases-ir check-excerpts signoff-excerpts ir-rows
 
 .PHONY: signoff signoff-slice signoff-top
 signoff:
