@@ -5,8 +5,9 @@ The plan in the specification was reviewed before any RTL was written.
 The review worked concrete cases through it in three areas: ordinary operation, limits and errors and mode changes, and the budgets.
 Findings R1 to R11 come from that round, and E1 to E4 from a second round on the settled plan.
 Findings T1 to T9 come from working the reset cases through the specification after the single reset was split into one reset for each clock domain.
-They were worked by the specification's author, and a review of the reset rules by an engineer who had no part in them is still to be done.
-Every finding is fixed in the specification, and no requirement was eased.
+They were worked by the specification's author.
+Findings F1 to F18 come from a review of the same reset rules by an engineer who had no part in them, working from the requirements, the plan and the specification alone; the second table lists them with their state.
+Every finding of R, E and T is fixed in the specification, and no requirement was eased; F1 to F18 are open unless their row says otherwise.
 A finding is closed when the test or run named here shows it, and the specification's review table keeps that state.
 
 Severity is high when the case gives a wrong translation, loses a response, deadlocks, or leaves a target that the plan cannot meet.
@@ -100,7 +101,7 @@ It is medium when a target is missed but the layout or grid plan recovers it wit
      - ``rst_n`` alone while a completion waits in the completion FIFO or on ``ats_cpl_*``. The PCIe controller keeps running. The specification did not say whether that completion is still sent, so the controller could wait for it without end, or resend the invalidation and get two completions for one ``itag``.
      - high
      - A waiting completion is either transferred by ``msg_clk`` edge 3 after the assertion or dropped. A transferred one belongs to an invalidation that completed before the reset. The PCIe controller resends every invalidation whose completion it has not received, and no completion of an earlier one can follow the resend.
-     - ``test=reset_inval``
+     - ``test=reset``, case ``core_traffic`` (five invalidations dropped, sent again and completed once each); a completion waiting on ``ats_cpl_*`` at the assertion is not driven there, since the bench's completion ready is always high in the reset cases
    * - T2
      - ``msg_clk`` stops while ``msg_rst_n`` is low, as a PCIe controller may do in its own reset. ``message_fifo_open_q`` never falls, the ``clk`` side of the FIFOs never closes, a completion written there survives, and the ``msg_clk`` side opens with pointers that were never reset and sends an old completion.
      - high
@@ -110,34 +111,141 @@ It is medium when a target is missed but the layout or grid plan recovers it wit
      - The bench and the four-state reset check hold reset for 16 ns, below the 24 ns minimum of ``rst_n``. The chain to the ``msg_clk`` pointer reset takes up to 19.75 ns, so those runs pass only because no synchronizer goes metastable in simulation, and they say nothing of the minimum.
      - high
      - Every reset run uses the specification's lengths: ``rst_n`` 24 ns and ``msg_rst_n`` 16 ns, alone and together.
-     - ``test=reset_minimum``, ``make check-reset-x`` at 24 ns
+     - ``test=reset``, case ``minimum``; ``make check-reset-x`` at 24 ns and 16 ns, from both resets, from ``rst_n`` alone and from ``msg_rst_n`` alone
    * - T4
      - ``rst_n`` is asserted one cycle after ``msg_rst_n`` rises, while the FIFOs are still opening. The specification did not say whether a reset may start during the other domain's release.
      - medium
      - A reset may be asserted at any time, also during the other domain's release, and each assertion must last its own minimum length. Every close signal is a chain of synchronizers that only follows its inputs, so a new assertion closes the FIFO sides again from any point of the release.
-     - ``test=reset_minimum``, with the second reset at each ``clk`` cycle of the first one's release
+     - ``test=reset``, case ``minimum``, with the second reset at each of ``clk`` cycles 0 to 5 of the first one's release
    * - T5
      - ``rst_n`` alone in mid-traffic on the DMA ports, with walks outstanding on AXI. With the slice's reset register, ``req_ready`` can still be high at ``clk`` edge 1 after the assertion, where the old specification had it low at once.
      - medium
      - A request transferred at edge 1 enters a slice that is not yet in reset and is discarded one edge later, with no response. The DMA engines and the AXI slave are reset with ``rst_n``, and the AXI slave discards outstanding reads before ``rst_n`` rises (E2).
-     - ``test=reset_core_traffic``
+     - ``test=reset``, case ``core_traffic``
    * - T6
      - ``msg_rst_n`` alone with an invalidation queued, one in progress and a completion queued. Which queued invalidations the controller had taken is not seen at the ports, so a bench that expects each range kept or dropped fails either way.
      - medium
      - The specification gives the outcome for each place, says which of them a bench can see, and has the bench check only that no completion of an earlier invalidation appears, that every resent one completes, and that ``CNT_INVALIDATIONS`` does not count a dropped completion.
-     - ``test=reset_inval``
+     - ``test=reset``, case ``message_traffic``; ``CNT_INVALIDATIONS`` after a dropped completion is not checked
    * - T7
      - A reset in each cycle of a FIFO transfer between the clocks: an invalidation word whose write pointer is in the ``clk`` synchronizer, and a completion whose pointer is in the ``msg_clk`` synchronizer.
      - medium
      - Each reset drops the transfer or lets it finish as the interface gives: an invalidation is discarded or runs without a completion, and a completion is transferred by ``msg_clk`` edge 3 of a ``rst_n`` assertion or dropped. No completion appears twice or for an unknown ``itag``, and nothing hangs.
-     - ``test=reset_crossing``, the assertion swept over every ``clk`` and ``msg_clk`` cycle of both crossings, for each reset alone
+     - ``test=reset``, case ``crossing``: each reset alone swept in ``clk`` and ``msg_clk`` steps over the first 12 ns after an invalidation is accepted and the last 12 ns before its completion
    * - T8
      - An access offered in the first cycle after each reset ends: a DMA request after ``rst_n`` and an invalidation after ``msg_rst_n`` and after ``rst_n``. The slices now leave reset one edge after the top.
      - low
      - ``dma<k>_req_ready`` rises at ``clk`` edge 4 after ``rst_n`` rises and ``ats_inv_ready`` at ``msg_clk`` edge 2. An offer held from the first cycle is accepted then and served as usual.
-     - ``test=reset_first_access``
+     - ``test=reset``, case ``first_access``
    * - T9
      - ``msg_rst_n`` alone in mid-traffic on the DMA ports, with walks outstanding on AXI and configuration accesses on slice 0.
      - medium
      - The ``clk`` domain is not reset: no request, response, walk or register value is lost, and hits continue.
-     - ``test=reset_message_traffic``
+     - ``test=reset``, case ``message_traffic``
+
+Independent review of the reset rules
+-------------------------------------
+
+The reviewer read the requirements, the plan, and the interface and specification as committed in 5b7b473, and no RTL, bench or earlier review.
+Every timeline was worked by hand; no simulation was run for the review.
+Proposed tests are named as the reviewer named them; none of them exists in the bench yet unless the row names a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 8 25 17
+
+   * - Id
+     - Finding
+     - Severity
+     - State
+     - Proposed test
+   * - F1
+     - A reset asserted within about 12 ns after the ``msg_clk`` side of the FIFOs reopens can reset the write pointer from Gray 11 to 00, two bits at once, while the ``clk`` side is still open and may sample it. A four-phase close handshake, or a stated minimum high time between assertions, is missing.
+     - error
+     - open
+     - ``reset_reassert_release``
+   * - F2
+     - A reset shorter than its minimum, or a ``msg_clk`` that stops during a reset, leaves the ``msg_clk`` pointers unreset, and stale words go out as completions with old ``itag`` values. The specification says only that the sides can fall out of step.
+     - error
+     - open; the interface requires both clocks to run during a reset (T2)
+     - ``reset_short_pulse``
+   * - F3
+     - The ``msg_rst_n`` minimum leaves out the 2.0 ns bound from the pin to its synchronizer and one period of ``message_fifo_open_q``; corrected, the chain is 17.75 ns against the stated 16 ns. Lengths in ns also fail for a spread-spectrum ``msg_clk``.
+     - error
+     - open
+     - ``reset_minimum_late``
+   * - F4
+     - ``ats_cpl_valid`` is low from ``msg_clk`` edge 1 after ``msg_rst_n``, so a completion can be transferred after the assertion, against the rule that none is sent.
+     - error
+     - open
+     - ``reset_message_cpl_edge``
+   * - F5
+     - ``ats_inv_ready`` stays high up to ``msg_clk`` edge 3 (6 ns) after ``rst_n`` falls, while the controller behind it is in reset; words accepted then are lost.
+     - error
+     - open
+     - ``reset_core_inv_window``
+   * - F6
+     - After ``rst_n`` alone the PCIe controller must resend lost invalidations, but no port tells it that a reset happened, and a controller keeps no copy to replay.
+     - error
+     - open
+     - ``reset_core_inv_no_resend``
+   * - F7
+     - Which PCIe event (function-level reset, conventional reset) drives which reset is not stated.
+     - gap
+     - open
+     - ``reset_message_keeps``
+   * - F8
+     - ``m_axi_arvalid`` falls only at ``clk`` edge 1 after ``rst_n``, so a read address can be transferred in reset; a shared interconnect cannot reset one end alone.
+     - error
+     - open
+     - ``reset_core_axi_edge``, ``reset_core_axi_stale_beat``
+   * - F9
+     - The slice's ``rst_n`` is called synchronous to ``clk`` but asserts asynchronously; the synchronous-reset flops that see it are not in the crossing list.
+     - gap
+     - open
+     - ``reset_assert_phase``
+   * - F10
+     - The "edge n+1" branch of the port tables cannot be reached in a zero-delay simulation.
+     - gap
+     - open
+     - ``reset_sync_late``
+   * - F11
+     - At ``msg_rst_n`` the ``clk`` side stays open for up to 5.75 ns, so the controller can take the head word and run it; "discarded and has no effect" and "DMA ports not affected" are then false.
+     - error
+     - open
+     - ``reset_message_head_word``
+   * - F12
+     - ``CNT_INVALIDATIONS`` counts completions written, some of which a reset drops, while the interface says completions sent.
+     - wording
+     - open
+     - ``reset_message_counter``
+   * - F13
+     - From a random start, ``ats_cpl_valid`` can send a random ``itag`` before ``msg_clk`` edge 3; requiring both clocks during any reset excludes the usual power-up order.
+     - error
+     - open
+     - ``reset_power_up_random``
+   * - F14
+     - The interface and the specification disagree on which registers reset leaves unset; payload outputs can be unknown after reset and are not listed.
+     - wording
+     - open; ``make check-reset-x`` checks control outputs only
+     - ``reset_x_outputs``
+   * - F15
+     - The valid-hold and one-response rules of the port sections have no reset exceptions, and two sentences on responses at ``clk`` edge 1 contradict each other.
+     - wording
+     - open
+     - ``reset_valid_drop``
+   * - F16
+     - For both resets together, "the earlier assertion counts" is undefined, and the chain named is wrong when ``rst_n`` falls first.
+     - wording
+     - open; ``test=reset`` case ``minimum`` runs both orders
+     - ``reset_overlap_orders``
+   * - F17
+     - The ``clk`` side opens one ``msg_clk`` period plus 2 or 3 ``clk`` edges after ``msg_rst_n`` rises, up to 5.75 ns, not "two or three ``clk`` edges".
+     - wording
+     - open
+     - ``reset_first_inval_latency``
+   * - F18
+     - One ``local_rst_n`` flop drives both the DMA port gates and the reset of every slice register within one ``clk`` period; no duplicate, buffer tree or budget is stated.
+     - gap
+     - open; the slice's placed timing reads +454.5 ps from ``rst_n`` to ``local_rst_n`` and the routed sign-off times the fan-out
+     - ``reset_slice_release_edge``

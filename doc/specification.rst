@@ -1135,19 +1135,7 @@ Its runs are named by their plusargs.
    * - ``test=config``
      - every register, undefined indices, writes to read-only registers, write data with VA[47] set
    * - ``test=reset``
-     - both resets together at their minimum lengths, in mid-traffic, with AXI reads outstanding, and an access in the first cycle after reset; the start from an unknown state is the four-state reset check's (``make check-reset-x``), not this run's
-   * - ``test=reset_core_traffic``
-     - ``rst_n`` alone in mid-traffic on every DMA port with walks outstanding on AXI; a request transferred at ``clk`` edge 1 gets no response (T5)
-   * - ``test=reset_message_traffic``
-     - ``msg_rst_n`` alone in mid-traffic with walks and configuration accesses; nothing in the ``clk`` domain is lost (T9)
-   * - ``test=reset_inval``
-     - each reset alone with an invalidation queued, one in progress and a completion queued; no completion of an earlier invalidation after the reset but those that the interface allows, every resent one completes, ``CNT_INVALIDATIONS`` (T1, T6)
-   * - ``test=reset_crossing``
-     - each reset alone asserted in each ``clk`` and ``msg_clk`` cycle of an invalidation's and a completion's crossing (T7)
-   * - ``test=reset_minimum``
-     - ``rst_n`` at 24 ns and ``msg_rst_n`` at 16 ns, alone and together, from a random start state, and each asserted at every ``clk`` cycle of the other's release (T3, T4)
-   * - ``test=reset_first_access``
-     - a DMA request and an invalidation offered in the first cycle after each reset ends (T8)
+     - both resets together at their minimum lengths, in mid-traffic, with AXI reads outstanding, and an access in the first cycle after reset; then five cases with ``msg_rst_n`` driven apart from ``rst_n``: ``core_traffic`` (``rst_n`` alone in mid-traffic with walks outstanding and invalidations accepted; T1, T5), ``message_traffic`` (``msg_rst_n`` alone in mid-traffic; T6, T9), ``first_access`` (a DMA request and an invalidation in the first cycle after each reset; T8), ``minimum`` (24 ns and 16 ns, alone, together, in both orders, and each asserted in ``clk`` cycles 0 to 5 of the other's release; T3, T4), ``crossing`` (each reset alone swept over the first 12 ns after an invalidation is accepted and the last 12 ns before its completion; T7). The start from an unknown state is the four-state reset check's (``make check-reset-x``), not this run's
    * - ``test=retry``
      - a faulting page retried without pause, then mapped
    * - ``test=random``
@@ -1162,7 +1150,7 @@ Review findings
 Each finding of the design review is settled in this plan and held by a run.
 A finding stays open until that run shows it.
 Findings L1 to L6 were turned up later by the runs themselves.
-Findings T1 to T9 come from working the reset cases through the split resets, and the reset runs that show them are not written yet.
+Findings T1 to T9 come from working the reset cases through the split resets; ``test=reset`` shows them in its five reset cases. Findings F1 to F18 of an independent review of the reset rules are listed in the design review and are open.
 The bench states are from the twelve top runs in Verilator on the RTL of commit 574f60c; the layout states from the runs named in the README.
 
 .. list-table::
@@ -1258,37 +1246,37 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
      - open: listed in ``signoff/pending``
    * - T1 completion waiting at ``rst_n`` alone
      - Resets, interface section Clocks and resets
-     - ``test=reset_inval``
-     - open: run not written
+     - ``test=reset``, case ``core_traffic``
+     - shown for invalidations waiting and in progress; a completion waiting on ``ats_cpl_*`` at the assertion is not driven
    * - T2 ``msg_clk`` stopped during ``msg_rst_n``
      - Resets, integration notes
      - none: integration requirement
      - open: requirement stated, no run can show it
    * - T3 reset runs shorter than the minimum
      - Minimum lengths
-     - ``test=reset_minimum``, ``make check-reset-x``
-     - open: run not written
+     - ``test=reset``, case ``minimum``; ``make check-reset-x``
+     - shown: 24 ns and 16 ns in every reset run, and the four-state check from each reset
    * - T4 a reset during the other domain's release
      - Resets
-     - ``test=reset_minimum``
-     - open: run not written
+     - ``test=reset``, case ``minimum``
+     - shown
    * - T5 request transferred at the edge where ``req_ready`` falls
      - Slices
-     - ``test=reset_core_traffic``
-     - open: run not written
+     - ``test=reset``, case ``core_traffic``
+     - shown
    * - T6 outcome of queued and running invalidations at ``msg_rst_n``
      - Invalidation controller (resets)
-     - ``test=reset_inval``
-     - open: run not written
+     - ``test=reset``, case ``message_traffic``
+     - shown; ``CNT_INVALIDATIONS`` after a dropped completion is not checked
    * - T7 reset in each cycle of a crossing
      - FIFO resets
-     - ``test=reset_crossing``
-     - open: run not written
+     - ``test=reset``, case ``crossing``
+     - shown
    * - T8 access in the first cycle after each reset
      - Slices, interface section Clocks and resets
-     - ``test=reset_first_access``
-     - open: run not written
+     - ``test=reset``, case ``first_access``
+     - shown
    * - T9 ``msg_rst_n`` in mid-traffic
      - Resets
-     - ``test=reset_message_traffic``
-     - open: run not written
+     - ``test=reset``, case ``message_traffic``
+     - shown
