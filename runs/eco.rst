@@ -226,7 +226,7 @@ Not done
 * The top's ``drc`` and ``lvs`` did not run on the ECO output. The top's ``drc`` took 2,444 s at ``-j 6`` in the recorded whole run; at two threads it would not have ended in time for this record.
 * The top's layout was not redone from floorplan on the new slice views. ``make signoff`` does that, since the top's floorplan stamp holds the views.
 * The DRT-1231 retry and the unlocked ``detailed_placement`` fallback did not occur in any run, so those branches of ``flow/common/eco.tcl`` are untested.
-* No equivalence check ran on the ECO'd netlists; ``make signoff`` runs ``eqcheck-slice-final`` and ``eqcheck-top-final`` on them.
+* No equivalence check ran on the ECO'd netlists in this test; ``make signoff`` runs the final-netlist equivalence targets of both levels (tools/README.rst) on them.
 * The slice's ``drc`` judged two draws of 45 of its 225 windows; the rest were not judged.
 
 Found while testing

@@ -36,5 +36,5 @@ Not done
 
 The top's own sign-off ir (``build/so-ir``, 0.499%, 3.494 mV) ran with the slice copies at no power (``macro_power_mw`` 0): the run did not find the slice's sign-off result, which a whole sign-off of the slice provides. It does not measure the centre load.
 The drop was not traced through sign-off's current files, and the grid was not changed: M8, M9, the via stacks and the slice's M5 are as before.
-The laypnr solver's centre model reads 3.8 mV where sign-off read 16.6 mV on the old outline, so the stand-in's centre model does not reproduce sign-off's figure.
+The stand-in's solver, with the centre model, reads 3.8 mV where sign-off read 16.6 mV on the old outline, so the stand-in's centre model does not reproduce sign-off's figure.
 The ``tool:`` row in ``signoff/pending`` keeps its old figures.

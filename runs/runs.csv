@@ -22,3 +22,5 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-23 10:30,914394a,atc_top,sign-off,OPEN (ir),90.0,0.0,11.1,3058,0,0,201720.8,5361.5,83.46,flow 6_report; sign-off report.json,runs/signoff_atc_top.txt
 2026-12-23 16:12,776e611,atc_slice,placement,PARTIAL,93.4,0.0,1.9,n/a,n/a,not run,20323.4,4594.5,51.81,flow 3_5_place_dp; sign-off report.json (CI early run),runs/records/ci_scope.rst
 2026-12-23 16:18,776e611,atc_top,placement,PARTIAL,-206.2,-11516.3,-4.4,n/a,n/a,not run,201721.0,4561.4,82.86,flow 3_5_place_dp in the SDC's flow mode; sign-off report.json (CI early run),runs/records/ci_scope.rst
+2026-12-23 18:55,d0f1c0e,atc_slice,sign-off,PASS,70.8,0.0,14.0,46,0,0,20015.4,4744.0,52.77,flow 6_report; sign-off report.json,runs/records/closure.rst
+2026-12-23 19:57,d0f1c0e,atc_top,sign-off,FAIL (ir drc),62.5,0.0,10.4,836,0,48,199004.1,5089.8,83.22,flow 6_report; sign-off report.json,runs/records/closure.rst
