@@ -20,7 +20,7 @@ Run 2, commit d0f1c0e
 Log: ``build/logs/release_4.log``; checks: ``build/logs/release_checks.log``. Layout stages were not rerun: their inputs were unchanged since run 1.
 
 * ``atc_slice``: SIGNOFF PASS. Setup +70.8 ps, hold +14.0 ps, die 20,015 um2, utilization 52.77%, IR 0.318%, mutants 27 of 30 and 20 of 20.
-* ``atc_top``: SIGNOFF FAIL. 27 checks pass. ir is open (15.9 mV VDD, 2.27%; 17.8 mV VSS, 2.55%; share 1.5%). drc fails on 48 M4.S.2 markers in the slice copies (``signoff/pending``). Setup +62.5 ps, hold +10.4 ps, die 199,004 um2, mutants 29 of 30 and 19 of 20.
+* ``atc_top``: SIGNOFF FAIL. 27 checks pass. ir is open (15.9 mV VDD, 2.27%; 17.8 mV VSS, 2.55%; share 1.5%). drc fails on 48 M4.S.2 markers in the slice copies (``signoff/pending``). Setup +62.5 ps, hold +10.4 ps, die 199,004 um2, mutants 27 of 30 and 19 of 20.
 * Own checks: every check and bad-input case passes (floorplan, SLVT share, four-state reset from each reset, scan flush of both levels, flat timing, IR stand-in, review cases, equivalence and its bad inputs).
 * Flat timing across the slice boundary: SS func +30.8 ps setup, +77.7 ps hold; FF func +412.2 ps and +35.4 ps (``runs/flat_timing.txt``). The old reset path read -21.9 ps.
 * Post-route ECO: slice 38 cells added, 13 resized, 102 nets rerouted, slow setup +65.1 ps unchanged; top 624 cells added (hold padding and 18 slew repairs), 33 resized, 1,277 nets rerouted, slow setup +71.9 to +30.9 ps by the stage's own extraction.
