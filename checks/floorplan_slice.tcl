@@ -115,6 +115,58 @@ foreach line $lines {
   check_note $line
 }
 
+# Supply vias at the SRAMs' pin edges: the M4 of every via from an M4 supply
+# pin of an SRAM to an M5 strap stands at least 0.1 um from the SRAM's signal
+# pins, the column 0.024 um wide along its pin edge, where the router's M4
+# wires end. A via nearer than that breaks M4's end-to-end spacing with those
+# wire ends.
+set via_clearance 0.1
+set pin_column 0.024
+set near {}
+set vias_seen 0
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    check_abort "no supply net $net_name"
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} continue
+      foreach shape [$box getViaBoxes] {
+        if {[[$shape getTechLayer] getName] ne "M4"} continue
+        incr vias_seen
+        set x1 [um [$shape xMin]]
+        set x2 [um [$shape xMax]]
+        set y1 [um [$shape yMin]]
+        set y2 [um [$shape yMax]]
+        foreach sram $srams {
+          set sbox [$sram getBBox]
+          if {$y2 <= [um [$sbox yMin]] || $y1 >= [um [$sbox yMax]]} continue
+          set sides [pin_side $sram]
+          if {[dict keys $sides] eq {east}} {
+            set edge [um [$sbox xMax]]
+            set gap [expr {($edge - $pin_column) - $x2}]
+          } else {
+            set edge [um [$sbox xMin]]
+            set gap [expr {$x1 - ($edge + $pin_column)}]
+          }
+          # Only vias over the SRAM, inside its pin edge, are judged
+          if {$x2 <= [um [$sbox xMin]] || $x1 >= [um [$sbox xMax]]} continue
+          if {$gap < $via_clearance} {
+            lappend near [format "%s via at x %.3f to %.3f, y %.3f: %.3f um from %s's signal pins" \
+              $net_name $x1 $x2 $y1 $gap [$sram getName]]
+          }
+        }
+      }
+    }
+  }
+}
+check_item sram_pin_vias [expr {$vias_seen > 0 && [llength $near] == 0}] \
+  [format "%d of %d M4 supply vias within %.2f um of an SRAM's signal pins" [llength $near] $vias_seen $via_clearance]
+foreach line [lrange $near 0 4] {
+  check_note $line
+}
+
 # Slice pins: every signal pin on the north edge, the interface edge
 set ports [signal_ports]
 set off_edge {}

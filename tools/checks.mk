@@ -225,7 +225,7 @@ check_must_fail = $(3) > $(1) 2>&1; status=$$?; \
   grep "^$(2).* FAIL$$" $(1)
 
 # Slice cases: a DEF derived from the placed slice, and the item it breaks
-SLICE_CASES = sram_turned:sram_pins sram_raised:sram_row pin_off_edge:pin_edge scan_open:scan_chains \
+SLICE_CASES = sram_turned:sram_pins sram_raised:sram_row sram_pin_via:sram_pin_vias pin_off_edge:pin_edge scan_open:scan_chains \
               truncated:input
 TOP_CASES   = slice_unmirrored:slice_arrangement central_wide:channels dma_misplaced:dma_pins \
               axi_pin_inside:pin_sides taps_removed:row_taps

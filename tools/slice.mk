@@ -101,7 +101,7 @@ SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SLICE_HOOKS = flow/atc_slice
 SLICE_FLOORPLAN_INPUTS = $(SLICE_SYN)/atc_slice.v $(SLICE_SDC) $(SLICE_HOOKS)/config.mk \
   $(SLICE_HOOKS)/floorplan_margins.tcl $(SLICE_HOOKS)/scan_swap.tcl \
-  $(SLICE_HOOKS)/macro_place.tcl $(SLICE_HOOKS)/tapcell.tcl $(SLICE_HOOKS)/pdn.tcl \
+  $(SLICE_HOOKS)/macro_place.tcl $(SLICE_HOOKS)/grid.tcl $(SLICE_HOOKS)/tapcell.tcl $(SLICE_HOOKS)/pdn.tcl \
   flow/common/scan.tcl flow/common/taps.tcl flow/common/stage_margins.tcl \
   $(TECH_DIR)/tech.mk $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/stage_margins.tcl
 

@@ -47,13 +47,49 @@ set places [list \
 set sram_lift 1.08
 set sram_bottom [expr {$core_bottom + $sram_lift}]
 
-# Place and fix; place_macro moves each to the nearest place where its pins lie on tracks
+# Strap geometry of the power grid, which is built after this step
+source [file join [file dirname [info script]] grid.tcl]
+set core_top_right [expr {double([$core xMax]) / $dbu}]
+set strap_centres [slice_m5_centres $core_left $core_top_right]
+
+# Pin edge of a placed SRAM and the side it faces: an R180 SRAM has its
+# pins on its east edge, an MX one on its west edge
+proc sram_pin_edge {inst dbu} {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R180"} {
+    return [list [expr {double([$box xMax]) / $dbu}] east]
+  }
+  return [list [expr {double([$box xMin]) / $dbu}] west]
+}
+
+# Place and fix; place_macro moves each to the nearest place where its pins
+# lie on tracks. Where an M5 strap would cross the SRAM at its pin edge, the
+# SRAM moves by whole sites (0.054 um), alternately west and east, to the
+# nearest place that is clear of the band given in grid.tcl.
+set site 0.054
+set shifts {0}
+for {set k 1} {$k <= 10} {incr k} {
+  lappend shifts [expr {-$k * $site}] [expr {$k * $site}]
+}
 foreach place $places {
   lassign $place name x orient
-  place_macro -macro_name $name -location [list $x $sram_bottom] -orientation $orient
   set inst [$block findInst $name]
+  set cleared 0
+  foreach shift $shifts {
+    # place_macro locks the SRAM: release it before each further try
+    $inst setPlacementStatus PLACED
+    place_macro -macro_name $name -location [list [expr {$x + $shift}] $sram_bottom] -orientation $orient
+    lassign [sram_pin_edge $inst $dbu] edge side
+    if {[slice_pin_edge_clear $edge $side $strap_centres]} {
+      set cleared 1
+      break
+    }
+  }
+  if {!$cleared} {
+    error "macro_place: no place within 0.54 um of x $x keeps $name's pin edge clear of the M5 straps"
+  }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
-  puts [format "macro_place: %s at (%.3f, %.3f) %s" $name \
-    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orient]
+  puts [format "macro_place: %s at (%.3f, %.3f) %s, moved %.3f um, pin edge %s at x %.3f" $name \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orient $shift $side $edge]
 }

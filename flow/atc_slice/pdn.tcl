@@ -1,6 +1,9 @@
 # Slice power grid: M1/M2 rails, M5 straps as the block's supply pins.
 # The top reaches the M5 straps from M6/M7 through via stacks.
 
+# Strap geometry, shared with the SRAM placement
+source [file join [file dirname [info script]] grid.tcl]
+
 # Supply nets
 add_global_connection -net {VDD} -inst_pattern {.*} -pin_pattern {^VDD$} -power
 add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
@@ -11,7 +14,8 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 define_pdn_grid -name {slice} -voltage_domains {CORE} -pins {M5}
 add_pdn_stripe -grid {slice} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {slice} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
-add_pdn_stripe -grid {slice} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.3}
+add_pdn_stripe -grid {slice} -layer {M5} -width $::slice_m5_width -spacing $::slice_m5_spacing \
+  -pitch $::slice_m5_pitch -offset $::slice_m5_offset
 add_pdn_connect -grid {slice} -layers {M1 M2}
 add_pdn_connect -grid {slice} -layers {M2 M5}
 

@@ -120,9 +120,27 @@ def truncated(text):
     return text[:text.index("\nNETS ") + 1]
 
 
+def sram_pin_via(text):
+    """A supply via added 0.061 um inside the pin edge of the last flipped SRAM."""
+    flipped = re.findall(r"^    - \S+ fakeram_256x128 .*\+ (?:FIXED|PLACED|FIRM) \( (-?\d+) (-?\d+) \) FS ;$",
+                         text, re.MULTILINE)
+    if not flipped:
+        raise CaseError("no flipped SRAM")
+    edge = int(flipped[-1][0])
+    pattern = re.compile(r"^(\s+)(?:\+ ROUTED|NEW) M4 0 \+ SHAPE STRIPE \( -?\d+ (-?\d+) \) (VIA45\S*)$", re.MULTILINE)
+    match = pattern.search(text)
+    if not match:
+        raise CaseError("no M4-to-M5 supply via in SPECIALNETS")
+    # The via's M4 is 0.104 um wide: its centre 0.113 um inside the edge puts
+    # its M4 0.037 um from the signal pins
+    line = f"\n{match.group(1)}NEW M4 0 + SHAPE STRIPE ( {edge + 113} {match.group(2)} ) {match.group(3)}"
+    return text[:match.end()] + line + text[match.end():]
+
+
 CASES = {
     "sram_turned": sram_turned,
     "sram_raised": sram_raised,
+    "sram_pin_via": sram_pin_via,
     "pin_off_edge": pin_off_edge,
     "scan_open": scan_open,
     "slice_unmirrored": slice_unmirrored,
