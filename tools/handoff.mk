@@ -3,8 +3,12 @@
 #   make handoff         for atc_slice and atc_top: GDS, abstract LEF, Liberty at
 #                        SS, TT and FF, final netlist, SPEF at each corner, SDC of
 #                        func and shift; each read back by the tool that consumes
-#                        it; MANIFEST.txt and the views' clock-to-output
-#   make handoff-cases   each read-back on a bad input; passes when every one fails
+#                        it; MANIFEST.txt and the views' clock-to-output;
+#                        the sessions that wrote the timing views, checked from
+#                        their logs; the pin map of each level by edge; the
+#                        flow set-up for the next blocks (handoff-setup)
+#   make handoff-cases   each read-back and check on a bad input; passes when
+#                        every one fails
 #
 # The final layouts come from tools/slice.mk and tools/top.mk, which make builds
 # first where they are missing. This file is read before them, so it names their
@@ -28,7 +32,9 @@ HANDOFF_TOP_GDS   ?= build/flow_top/results/asap7/atc_top/base/6_final.gds
 # Flow set-up files for the next blocks (don't-use list, clock cells, layer RC,
 # stage margins) go into build/handoff/setup/ by a target of their own; name it
 # here and make handoff builds it and lists its files in the manifest.
-HANDOFF_SETUP_TARGET ?= tech-handoff
+# handoff-setup runs tech-handoff and adds the per-layer table of every routing
+# layer (below).
+HANDOFF_SETUP_TARGET ?= handoff-setup
 
 # ------------------------------------------------------------------------------
 # Settings
@@ -217,6 +223,43 @@ $(HANDOFF_READ)/atc_top_%.sdc.txt: $(HANDOFF_TOP)/atc_top_%.sdc $(HANDOFF_TOP)/a
 	mv $@.new $@
 
 # ------------------------------------------------------------------------------
+# Flow set-up: the files of make tech-handoff, then the per-layer RC of every
+# routing layer of the technology LEF (tools/handoff/layer_rc_table.py): the
+# placement value of each layer from layer_rc.tcl, the rule that global-route
+# estimates follow, and set_layer_rc lines at the rule for the layers above the
+# signal layers, which layer_rc.tcl leaves out. tech-handoff empties the folder
+# first, so this runs after it every time.
+
+HANDOFF_RCX_RULES    = $(HANDOFF_PLATFORM)/rcx_patterns.rules
+HANDOFF_UPPER_LAYERS = M8 M9
+HANDOFF_LAYER_TABLE  = python3 tools/handoff/layer_rc_table.py --tech-lef $(HANDOFF_TECH_LEF) --rules $(HANDOFF_RCX_RULES) \
+                         --upper-layers $(HANDOFF_UPPER_LAYERS)
+
+.PHONY: handoff-setup
+handoff-setup: tech-handoff
+	$(HANDOFF_LAYER_TABLE) --layer-rc $(HANDOFF_DIR)/setup/layer_rc.tcl \
+	  --table $(HANDOFF_DIR)/setup/layer_rc_table.txt --upper $(HANDOFF_DIR)/setup/layer_rc_upper.tcl
+
+# ------------------------------------------------------------------------------
+# Pin map by edge of each level, from its final DEF (tools/handoff/pin_map.py):
+# each bus with its edge, bit count, layer, direction and span along the edge.
+# It fails where a signal pin lies on no edge.
+
+HANDOFF_PINS = $(HANDOFF_DIR)/pins
+
+$(HANDOFF_PINS)/atc_slice.txt: $(HANDOFF_SLICE_DEF) tools/handoff/pin_map.py
+	mkdir -p $(@D)
+	python3 tools/handoff/pin_map.py --def $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_PINS)/atc_top.txt: $(HANDOFF_TOP_DEF) tools/handoff/pin_map.py
+	mkdir -p $(@D)
+	python3 tools/handoff/pin_map.py --def $< > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+HANDOFF_PIN_MAPS = $(HANDOFF_PINS)/atc_slice.txt $(HANDOFF_PINS)/atc_top.txt
+
+# ------------------------------------------------------------------------------
 # Views, read-backs, clock-to-output and the manifest
 
 HANDOFF_LEVEL_VIEWS = $(1)/$(2).gds $(1)/$(2).lef $(1)/$(2).v \
@@ -238,7 +281,18 @@ $(HANDOFF_DIR)/clock_to_output.txt: $(filter %.lib,$(HANDOFF_VIEWS)) tools/hando
 	} > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
 	mv $@.new $@
 
-$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_READS) $(HANDOFF_DIR)/clock_to_output.txt tools/handoff/manifest.sh $(HANDOFF_SETUP_TARGET)
+# Each timing view's session, from its log: one corner's Liberty and SPEF, and
+# an SDC without the input drivers (tools/handoff/check_view_sessions.py)
+HANDOFF_SESSION_CHECK = python3 tools/handoff/check_view_sessions.py --cornerless fakeram_256x128.lib --guard SLICE_VIEW_SDC
+HANDOFF_SESSIONS = $(foreach level,atc_slice atc_top,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOGS)/$(level)_$(corner)_views.log:$(corner)))
+
+$(HANDOFF_DIR)/view_sessions.txt: $(filter %.lib,$(HANDOFF_VIEWS)) tools/handoff/check_view_sessions.py
+	{ echo "# Sessions that wrote the timing views, from their logs; written by make handoff"; \
+	  $(HANDOFF_SESSION_CHECK) $(HANDOFF_SESSIONS); } > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_READS) $(HANDOFF_DIR)/clock_to_output.txt $(HANDOFF_PIN_MAPS) \
+                             $(HANDOFF_DIR)/view_sessions.txt tools/handoff/manifest.sh $(HANDOFF_SETUP_TARGET)
 	HANDOFF_RUN=$(HANDOFF_RUN) HANDOFF_COMMIT=$(HANDOFF_COMMIT) \
 	  SLICE_FINAL="$(HANDOFF_SLICE_DEF) $(HANDOFF_SLICE_ODB) $(HANDOFF_SLICE_GDS)" \
 	  TOP_FINAL="$(HANDOFF_TOP_DEF) $(HANDOFF_TOP_ODB) $(HANDOFF_TOP_GDS)" \
@@ -305,7 +359,43 @@ $(HANDOFF_CASES)/gds_cut.txt: $(HANDOFF_SLICE)/atc_slice.gds $(HANDOFF_SLICE)/at
 	  "$(HANDOFF_GDS_EMPTY_OK)" > $@.out; then echo "FAIL case gds_cut: the read-back passed"; exit 1; fi
 	{ echo "case gds_cut: GDS cut after 1,000,000 bytes"; cat $@.out; } > $@
 
-HANDOFF_CASE_RESULTS = $(addprefix $(HANDOFF_CASES)/,lib_cut.txt lef_pin.txt netlist_cell.txt spef_level.txt sdc_port.txt gds_cut.txt)
+# Top DEF with one signal pin moved 20 um into the die: the pin map must fail
+$(HANDOFF_CASES)/pin_inside.txt: $(HANDOFF_TOP_DEF) tools/handoff/pin_map.py tools/handoff/move_pin.py
+	mkdir -p $(@D)
+	python3 tools/handoff/move_pin.py $< $(HANDOFF_CASES)/atc_top_pin_inside.def clk 20
+	if python3 tools/handoff/pin_map.py --def $(HANDOFF_CASES)/atc_top_pin_inside.def > $@.out 2>&1; then \
+	  echo "FAIL case pin_inside: the pin map passed"; exit 1; fi
+	{ echo "case pin_inside: top pin clk moved 20 um north, into the die"; cat $@.out; } > $@
+
+# Layer values without M4: the per-layer table must fail
+$(HANDOFF_CASES)/layer_missing.txt: tools/handoff/layer_rc_table.py $(HANDOFF_SETUP_TARGET)
+	mkdir -p $(@D)
+	grep -v -- '-layer M4 ' $(HANDOFF_DIR)/setup/layer_rc.tcl > $(HANDOFF_CASES)/layer_rc_no_m4.tcl
+	if $(HANDOFF_LAYER_TABLE) --layer-rc $(HANDOFF_CASES)/layer_rc_no_m4.tcl \
+	    --table $(HANDOFF_CASES)/layer_rc_table_no_m4.txt --upper $(HANDOFF_CASES)/layer_rc_upper_no_m4.tcl > $@.out 2>&1; then \
+	  echo "FAIL case layer_missing: the per-layer table passed"; exit 1; fi
+	{ echo "case layer_missing: layer_rc.tcl without its M4 line"; cat $@.out; } > $@
+
+# The FF session's log of the top with one SS library read: the session check must fail
+$(HANDOFF_CASES)/session_corner.txt: $(HANDOFF_TOP)/atc_top_FF.lib tools/handoff/check_view_sessions.py
+	mkdir -p $(@D)
+	{ cat $(HANDOFF_LOGS)/atc_top_FF_views.log; \
+	  echo "read $(HANDOFF_PLATFORM)/lib/NLDM/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz"; } > $(HANDOFF_CASES)/atc_top_FF_views_ss.log
+	if $(HANDOFF_SESSION_CHECK) $(HANDOFF_CASES)/atc_top_FF_views_ss.log:FF > $@.out 2>&1; then \
+	  echo "FAIL case session_corner: the session check passed"; exit 1; fi
+	{ echo "case session_corner: the top's FF session log with an SS library read"; cat $@.out; } > $@
+
+# The same log naming the committed top SDC, which sets the input drivers: must fail
+$(HANDOFF_CASES)/session_driver.txt: $(HANDOFF_TOP)/atc_top_FF.lib tools/handoff/check_view_sessions.py
+	mkdir -p $(@D)
+	sed 's|$(HANDOFF_LOGS)/atc_top_FF_view.sdc|constraints/atc_top.sdc|' $(HANDOFF_LOGS)/atc_top_FF_views.log \
+	  > $(HANDOFF_CASES)/atc_top_FF_views_driver.log
+	if $(HANDOFF_SESSION_CHECK) $(HANDOFF_CASES)/atc_top_FF_views_driver.log:FF > $@.out 2>&1; then \
+	  echo "FAIL case session_driver: the session check passed"; exit 1; fi
+	{ echo "case session_driver: the top's FF session log reading constraints/atc_top.sdc"; cat $@.out; } > $@
+
+HANDOFF_CASE_RESULTS = $(addprefix $(HANDOFF_CASES)/,lib_cut.txt lef_pin.txt netlist_cell.txt spef_level.txt sdc_port.txt gds_cut.txt \
+                         pin_inside.txt layer_missing.txt session_corner.txt session_driver.txt)
 
 .PHONY: handoff-cases
 handoff-cases: $(HANDOFF_CASE_RESULTS)

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Writes the hand-off manifest to stdout: each view with its size, SHA-256 and
 # the run and commit that built it, each read-back's result, the views'
-# clock-to-output, and the set-up files if the set-up target made them.
+# clock-to-output, the sessions that wrote the timing views, the pin maps by
+# edge, and the set-up files if the set-up target made them.
 #   manifest.sh DIR VIEW...   (views relative to DIR)
 # HANDOFF_RUN, HANDOFF_COMMIT, SLICE_FINAL and TOP_FINAL describe the run.
 set -eu
@@ -45,6 +46,19 @@ echo
 # Clock-to-output
 echo "== clock-to-output"
 grep -v '^#' "$dir/clock_to_output.txt" | sed "s|$dir/||"
+echo
+
+# Sessions of the timing views
+echo "== view sessions"
+grep -v '^#' "$dir/view_sessions.txt" | sed "s|$dir/||"
+echo
+
+# Pin maps by edge
+echo "== pin maps"
+for map in "$dir"/pins/*.txt; do
+  printf '%-26s %12s  %s\n' "pins/$(basename "$map")" "$(stat -c %s "$map")" "$(sha256sum "$map" | cut -d' ' -f1)"
+  grep '^# [a-z]*: [0-9]* pins' "$map" | sed 's/^# /  /'
+done
 echo
 
 # Set-up files for the next blocks
