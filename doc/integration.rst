@@ -285,6 +285,10 @@ The clock-to-output of the views, first table entry (least clock slew and load),
 The FF view's clock-to-output is 55% of the SS view's at ``dma0_rsp_valid`` and 52% at the slice's ``rsp_valid``.
 The values include the block's clock tree from the port, since the views set no source latency.
 
+The hand-off slice views are timed with the hand-off's own extraction.
+The top's layout and sign-off read the slice views of the layout flow, timed with the flow's extraction.
+At SS the flow's views are 0.8 to 13.7 ps later over the 212 slice outputs (``rsp_valid``: 596.0 against 590.9 ps), at FF -0.4 to 5.5 ps (run H against ``build/flow_slice/views/``, run L).
+
 Power
 -----
 
