@@ -10,9 +10,11 @@
 #   make handoff-cases   each read-back and check on a bad input; passes when
 #                        every one fails
 #
-# The final layouts come from tools/slice.mk and tools/top.mk, which make builds
-# first where they are missing. This file is read before them, so it names their
-# results itself, and reads their variables in recipes only.
+# The final layouts come from tools/slice.mk, tools/eco.mk and tools/top.mk:
+# make handoff runs their steps first (HANDOFF_LAYOUT_STEPS), and they do
+# nothing where the layouts are up to date. This file is read before slice.mk
+# and top.mk, so it names their results itself, and reads their variables in
+# recipes only.
 
 HANDOFF_DIR     = build/handoff
 HANDOFF_THREADS ?= 2
@@ -299,8 +301,22 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_READS) $(HANDOFF_DIR)/cl
 	  bash tools/handoff/manifest.sh $(HANDOFF_DIR) $(patsubst $(HANDOFF_DIR)/%,%,$(HANDOFF_VIEWS)) > $@.new
 	mv $@.new $@
 
-.PHONY: handoff
-handoff: $(HANDOFF_DIR)/MANIFEST.txt
+# The final layouts first, one step after the other in the order of make
+# signoff, so that each level's post-route ECO stage has rewritten its final
+# files before a view reads them, and the top is laid out on the ECO'd slice.
+# A rule's prerequisites alone would reach the final stage's files without the
+# ECO stage. Each step does nothing when its inputs are unchanged.
+HANDOFF_LAYOUT_STEPS = slice-final slice-eco slice-views top-final top-eco
+
+.PHONY: handoff handoff-layouts
+handoff-layouts:
+	for step in $(HANDOFF_LAYOUT_STEPS); do \
+	  $(MAKE) --no-print-directory $$step || exit 1; \
+	done
+
+handoff:
+	$(MAKE) --no-print-directory handoff-layouts
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/MANIFEST.txt
 	cat $(HANDOFF_DIR)/MANIFEST.txt
 
 # ------------------------------------------------------------------------------
