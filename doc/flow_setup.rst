@@ -292,6 +292,9 @@ Runs
    * - L
      - the layout steps of ``make signoff`` (``LAYOUT_STEPS`` in ``tools/release.mk``) at ``THREADS=3 TOP_THREADS=3``, from an empty build folder, with ``make slice-correlation`` and ``make top-correlation``
      - 2f0c353, 2026-12-23 21:26 to 21:35 UTC
+   * - C
+     - ``make handoff`` and ``make handoff-cases`` from an empty build folder, layouts included: 10 min 31 s to the manifest; every view, pin map, check result and set-up file byte for byte that of run H, but the SPEF files' date line; the final DEFs byte for byte those of run L; the 10 cases fail as they must
+     - 19a31ab, 2026-12-23 22:12 to 22:24 UTC
    * - S
      - the whole sign-off of ``atc_slice``: SIGNOFF PASS, on a final DEF byte for byte that of run L
      - 2f0c353, started 2026-12-23 21:17 UTC

@@ -407,6 +407,7 @@ Hand-off views
 --------------
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/``, and reads each one back with the tool that consumes it.
+From an empty build folder it first runs the layout steps of both levels, the post-route ECO stages included (run C).
 ``build/handoff/MANIFEST.txt`` lists each view with its size, SHA-256 and the run and commit that built it.
 Nothing generated is committed.
 
@@ -464,6 +465,9 @@ Runs
    * - P
      - ``signoff run signoff/atc_top.toml --only power --out build/so_power -j 3`` on the layouts of run L: power passes, SIGNOFF PARTIAL
      - 2f0c353, 2026-12-23 21:46 UTC
+   * - C
+     - ``make handoff`` and ``make handoff-cases`` from an empty build folder, layouts included: 10 min 31 s to the manifest; every view, pin map, check result and set-up file byte for byte that of run H, but the SPEF files' date line; the final DEFs byte for byte those of run L; the 10 cases fail as they must
+     - 19a31ab, 2026-12-23 22:12 to 22:24 UTC
    * - S
      - the whole sign-off of ``atc_slice``: SIGNOFF PASS; its final DEF is byte for byte that of run L
      - 2f0c353, started 2026-12-23 21:17 UTC
