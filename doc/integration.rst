@@ -39,7 +39,7 @@ Both clocks must run at their ``func`` frequencies whenever either reset is low 
 The block has no divided or generated clock at its ports.
 Each clock port is timed with a ``BUFx4_ASAP7_75t_R`` driving it.
 
-The block's own trees give these mean arrivals from the clock port to the registers (run L, ``build/flow_top/clock_report_SS.txt`` and ``_FF.txt``):
+The block's own trees give these mean clock arrivals, as sign-off's helper ``mean_clock_arrival`` computes them from the clock port (run L, ``make top-clock-report``, ``build/flow_top/clock_report_SS.txt`` and ``_FF.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -153,7 +153,7 @@ Outline and pin map
 
 The outline is 628.884 x 316.440 um, long side east-west (``DIEAREA`` of ``build/flow_top/atc_top_final.def``, run L).
 The slice is 142.56 x 140.40 um (its abstract, ``build/handoff/atc_slice/atc_slice.lef``, run H).
-Signals are routed on M1 to M7, and M8 and M9 carry the supply only.
+Signals are routed on M2 to M7 (``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` of ``flow/atc_top/config.mk``), and M8 and M9 carry the supply only.
 
 The pin map below is written by ``tools/handoff/pin_map.py`` from the top's final DEF, as ``build/handoff/pins/atc_top.txt`` (run H).
 It lists 2,842 signal pins, every one on an edge.
@@ -250,7 +250,8 @@ The Liberty views hold the ``func`` mode.
 Setup is judged at SS, hold at FF and TT.
 
 Each view is written in a session that loads one corner only, from an SDC without ``set_driving_cell``.
-With several corners loaded, or with the clock port's driving cell, every view would get the slow corner's clock-to-output.
+With several corners loaded, every view would get the slow corner's clock-to-output.
+With the clock port's driving cell, every arc would count that cell's delay, about 25 ps on ASAP7 (sign-off's notes on levels).
 ``make handoff`` checks both from each session's log (``build/handoff/view_sessions.txt``: 6 sessions, 6 pass, run H).
 The clock-to-output of the views, first table entry (least clock slew and load), ``build/handoff/clock_to_output.txt`` (run H):
 
@@ -296,7 +297,7 @@ Supply current per rail
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The block has one supply rail, ``VDD``, and one ground rail, ``VSS``; each carries the same current.
-Power is at TT, 0.70 V, 25 C, on the workload run of the testbench.
+Power is at TT, 0.70 V, 25 C, on the testbench's workload run (``+test=workload``).
 
 .. list-table::
    :header-rows: 1
@@ -316,7 +317,7 @@ Power is at TT, 0.70 V, 25 C, on the workload run of the testbench.
    * - Eight slices, each at ``u_slice0``'s figure (estimate)
      - 212.74 mW
      - 303.9 mA
-     - runs S
+     - run S
    * - Block (estimate)
      - 226.37 mW
      - 323.4 mA
@@ -369,7 +370,7 @@ The static IR drop limit is 2% of the supply for each rail, from the bumps to th
      - the chip's
      - not measured
 
-The chip must deliver each rail at the bumps within its own budget, outside the 2%.
+The drop in the package and the bumps is the chip's, outside the 2%.
 
 Scan
 ----
