@@ -3,7 +3,7 @@ Technology set-up for ASAP7 blocks
 
 The technology set-up is what a new block on ASAP7 takes from Blansko-ATC before its first synthesis.
 It holds a don't-use list, a clock-cell list, the per-layer RC of every routing layer for placement and global-route estimates, a setup and hold margin for each stage, and the step that has global-route estimates follow the kit's extraction rules.
-``make tech`` generates the lists, the layer values and the margins from the installed kit into ``build/tech/`` at build time.
+``make tech`` generates the lists and the layer values from the installed kit, and the margins from the project's table, into ``build/tech/`` at build time.
 ``make tech-handoff`` copies them into ``build/handoff/setup/``.
 ``make handoff`` runs ``tech-handoff`` and adds the per-layer table of every routing layer and the values of the layers above the signal layers (target ``handoff-setup``).
 Nothing of the kit is copied into the repository.
@@ -18,7 +18,7 @@ The set-up only removes cells or tightens rules.
 * The layer values and the estimate step change estimates only, before detailed routing.
 * Extraction, sign-off timing and the design-rule decks read the kit's own rules, unchanged.
 * The stage margins make repair aim above zero slack, never below it.
-* The values of M8 and M9, where the platform gives none, are the kit's extraction rule: they give those layers a resistance and a capacitance that the platform's estimate leaves at none.
+* M8 and M9 have no value in the platform's ``setRC.tcl``; the set-up gives them the kit's extraction rule, so an estimate on them counts a resistance and a capacitance where it counted none.
 
 Files
 -----
