@@ -86,7 +86,7 @@ set_output_delay {*}$core_clock -min 0 $axi_outputs
 
 # ATS invalidation requests and completions, west edge
 set ats_inputs [get_ports {ats_inv_valid ats_inv_addr ats_inv_s ats_inv_pasid ats_inv_global ats_inv_itag ats_cpl_ready}]
-set ats_outputs [get_ports {ats_inv_ready ats_cpl_valid ats_cpl_itag}]
+set ats_outputs [get_ports {ats_inv_ready ats_cpl_valid ats_cpl_itag ats_core_reset}]
 set_input_delay {*}$message_clock -max 900 $ats_inputs
 set_input_delay {*}$message_clock -min 0 $ats_inputs
 set_output_delay {*}$message_clock -max 900 $ats_outputs
@@ -121,9 +121,9 @@ if {$mode eq "flow"} {
 }
 
 # Asynchronous resets, one for each clock domain
-# rst_n reaches the clk reset synchronizer and the msg_clk synchronizer that tells the
-# message side of the FIFOs about it. Its assertion must reach both within one core
-# clock period. The zero input delay only names a clock for the port; the bound below
+# rst_n reaches the clk reset synchronizer and the msg_clk reset synchronizer that
+# closes the message side of the FIFOs. Its assertion must reach both within one core
+# clock period, so the two sides reset within one period of each other. The zero input delay only names a clock for the port; the bound below
 # times it.
 set_input_delay {*}$core_clock 0 [get_ports rst_n]
 # Bound from the pin to both synchronizers
@@ -194,15 +194,15 @@ set_max_delay $crossing_bound -ignore_clock_latency \
 # Completion FIFO: no hold relation for the words
 set_false_path -hold -from [crossing_cells u_cpl_fifo/words*] -to [get_clocks msg_clk]
 
-# FIFO reset handshake, msg_clk to clk: the message side's closing into the clk synchronizer
+# FIFO reset handshake, msg_clk to clk: the message side's request into the clk synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency \
-    -from [crossing_cells message_fifo_open_q*] -to [crossing_cells u_fifo_core_sync/stage1*]
-# FIFO reset handshake: no hold relation for the message side's closing
+    -from [crossing_cells message_fifo_request*] -to [crossing_cells u_fifo_core_sync/stage1*]
+# FIFO reset handshake: no hold relation for the message side's request
 set_false_path -hold \
-    -from [crossing_cells message_fifo_open_q*] -to [crossing_cells u_fifo_core_sync/stage1*]
-# FIFO reset handshake, clk to msg_clk: the clk side's closing into the msg_clk synchronizer
+    -from [crossing_cells message_fifo_request*] -to [crossing_cells u_fifo_core_sync/stage1*]
+# FIFO reset handshake, clk to msg_clk: the clk side's acknowledge into the msg_clk synchronizer
 set_max_delay $crossing_bound -ignore_clock_latency \
     -from [crossing_cells u_fifo_core_sync/sync_out*] -to [crossing_cells u_fifo_message_sync/stage1*]
-# FIFO reset handshake: no hold relation for the clk side's closing
+# FIFO reset handshake: no hold relation for the clk side's acknowledge
 set_false_path -hold \
     -from [crossing_cells u_fifo_core_sync/sync_out*] -to [crossing_cells u_fifo_message_sync/stage1*]

@@ -120,15 +120,16 @@ modes = ["func"]
 reason = "msg_rst_n resets the msg_clk domain: asserted asynchronously, released through the msg_clk reset synchronizer"
 
 [[crossing]]
-scheme = "synchroniser"
+scheme = "reset"
 from = ["rst_n"]
-to = ["u_core_reset_message_sync.stage1"]
-reason = "rst_n seen in msg_clk through a two-flop synchronizer, which closes the message side of both FIFOs on msg_clk edges (specification, section Resets)"
+to = ["u_core_reset_message_sync.rst_n_sync", "u_core_reset_message_sync.stage1"]
+modes = ["func"]
+reason = "rst_n seen in msg_clk: asserted asynchronously, so the message side of both FIFOs closes at once, and released through a msg_clk reset synchronizer (specification, section Resets)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["message_fifo_open_q", "u_fifo_core_sync.sync_out"]
-reason = "FIFO reset handshake: the message side's closing into clk, and the clk side's closing back into msg_clk, each one register through a two-flop synchronizer (specification, section Resets)"
+from = ["message_fifo_request", "u_fifo_core_sync.sync_out"]
+reason = "four-phase FIFO reset handshake: the message side's request into clk, and the clk side's acknowledge back into msg_clk, each one register through a two-flop synchronizer (specification, section Resets)"
 
 [[crossing]]
 scheme = "qualified"
