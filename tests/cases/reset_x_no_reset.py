@@ -1,11 +1,11 @@
 #!/usr/bin/env python3
-"""Copy of atc_axi_port.sv with the reset of m_axi_arvalid taken out, for the reset check's bad case."""
+"""Copy of atc_axi_port.sv with the reset of the register behind m_axi_arvalid taken out, for the reset check's bad case."""
 
 import sys
 
 # The register's reset branch, as written in the RTL
 RESET_BRANCH = """    if (!rst_n) begin
-      m_axi_arvalid <= 1'b0;
+      address_valid <= 1'b0;
     end else if (read_valid && read_ready) begin"""
 
 # The same register without it
@@ -23,11 +23,11 @@ def main():
     # Exactly one match, or the case no longer tests what it says
     found = text.count(RESET_BRANCH)
     if found != 1:
-        print(f"{source}: the m_axi_arvalid reset branch is found {found} times, not once")
+        print(f"{source}: the address_valid reset branch is found {found} times, not once")
         return 1
     with open(target, "w") as rtl:
         rtl.write(text.replace(RESET_BRANCH, NO_RESET))
-    print(f"{target}: m_axi_arvalid without its reset")
+    print(f"{target}: address_valid without its reset")
     return 0
 
 
