@@ -6,6 +6,7 @@
 #   make -f tools/checks.mk check-floorplan-top     placed top: slices, channels, pins, layers, taps, chain ends
 #   make -f tools/checks.mk check-vt                SLVT share of the slice, the top and the whole block
 #   make -f tools/checks.mk check-reset-x           four-state reset simulation of atc_top
+#   make -f tools/checks.mk reset-random            the same bench from random register values
 #   make -f tools/checks.mk check-scan-slice        scan flush of the routed slice netlist
 #   make -f tools/checks.mk check-scan-top          scan flush of the routed top with the slice netlists
 #   make -f tools/checks.mk flat-timing             flat timing across the slice boundary, SS and FF, func and shift
@@ -88,6 +89,27 @@ check-reset-x:
 	for mode in $(RESET_X_MODES); do \
 	  echo "== reset mode $$mode"; \
 	  ( $(call check_run,$(CHECKS_OUT)/reset_x_$$mode.log,$(RESET_X_SIM) +reset=$$mode $(RESET_X_RTL) $(RESET_X_BENCH)) ) || status=1; \
+	done; \
+	exit $$status
+
+# Random start (review finding F13): the same bench with every register of atc_top
+# drawn at random in two states, the resets falling before any clock edge, and the
+# outputs that rst_n gates at once checked from then on. Sign-off's Verilator runs
+# start from zeros, so this is a run of its own. Four draws, each reset mode but message.
+RESET_RANDOM_SEEDS = 1 2 3 4
+RESET_RANDOM_MODES = both core
+RESET_RANDOM_SIM   = $(POPPY) sim --threads 2 --timescale 1ns/1ps --top atc_top_xcheck_tb --seed 1 \
+                     --two-state-module atc_top +fall_at_start
+
+.PHONY: reset-random
+reset-random:
+	mkdir -p $(CHECKS_OUT)
+	status=0; \
+	for seed in $(RESET_RANDOM_SEEDS); do \
+	  for mode in $(RESET_RANDOM_MODES); do \
+	    echo "== random start $$seed, reset mode $$mode"; \
+	    ( $(call check_run,$(CHECKS_OUT)/reset_random_$${seed}_$$mode.log,$(RESET_RANDOM_SIM) --two-state=random:$$seed +reset=$$mode $(RESET_X_RTL) $(RESET_X_BENCH)) ) || status=1; \
+	  done; \
 	done; \
 	exit $$status
 
@@ -206,7 +228,7 @@ check-ir:
 .PHONY: checks
 checks:
 	status=0; \
-	for target in check-floorplan-slice check-floorplan-top check-vt check-reset-x \
+	for target in check-floorplan-slice check-floorplan-top check-vt check-reset-x reset-random \
 	    check-scan-slice check-scan-top flat-timing check-ir; do \
 	  $(MAKE) --no-print-directory -f tools/checks.mk $$target || status=1; \
 	done; \
@@ -230,7 +252,7 @@ SLICE_CASES = sram_turned:sram_pins sram_raised:sram_row pin_off_edge:pin_edge s
 TOP_CASES   = slice_unmirrored:slice_arrangement central_wide:channels dma_misplaced:dma_pins \
               axi_pin_inside:pin_sides taps_removed:row_taps
 
-.PHONY: check-cases check-cases-slice check-cases-top check-cases-vt check-cases-reset-x
+.PHONY: check-cases check-cases-slice check-cases-top check-cases-vt check-cases-reset-x check-cases-reset-random
 check-cases-slice:
 	mkdir -p $(CASES_OUT)
 	for case in $(SLICE_CASES); do \
@@ -267,6 +289,14 @@ check-cases-reset-x:
 	python3 tests/cases/reset_x_no_reset.py rtl/atc_axi_port.sv $(RESET_X_CASE)/atc_axi_port.sv
 	$(call check_must_fail,$(RESET_X_CASE)/run.log,X control outputs,\
 	  $(RESET_X_SIM) $(filter-out rtl/atc_axi_port.sv,$(RESET_X_RTL)) $(RESET_X_CASE)/atc_axi_port.sv $(RESET_X_BENCH))
+
+# atc_top with ats_cpl_valid ungated by the resets, from the first random draw
+RESET_RANDOM_CASE = $(CASES_OUT)/reset_random
+check-cases-reset-random:
+	mkdir -p $(RESET_RANDOM_CASE)
+	python3 tests/cases/reset_random_ungated.py rtl/atc_top.sv $(RESET_RANDOM_CASE)/atc_top.sv
+	$(call check_must_fail,$(RESET_RANDOM_CASE)/run.log,outputs wrong in reset,\
+	  $(RESET_RANDOM_SIM) --two-state=random:1 +reset=both $(filter-out rtl/atc_top.sv,$(RESET_X_RTL)) $(RESET_RANDOM_CASE)/atc_top.sv $(RESET_X_BENCH))
 
 # The routed slice netlist with one scan flop's SI tied low, and with it moved
 # to another flop's SI net
@@ -323,7 +353,7 @@ check-cases-ir:
 
 check-cases:
 	status=0; \
-	for target in check-cases-slice check-cases-top check-cases-vt check-cases-reset-x \
+	for target in check-cases-slice check-cases-top check-cases-vt check-cases-reset-x check-cases-reset-random \
 	    check-cases-scan check-cases-flat check-cases-ir; do \
 	  $(MAKE) --no-print-directory -f tools/checks.mk $$target || status=1; \
 	done; \
