@@ -7,7 +7,8 @@ Findings R1 to R11 come from that round, and E1 to E4 from a second round on the
 Findings T1 to T9 come from working the reset cases through the specification after the single reset was split into one reset for each clock domain.
 They were worked by the specification's author.
 Findings F1 to F18 come from a review of the same reset rules by an engineer who had no part in them, working from the requirements, the plan and the specification alone; the second table lists them with their state.
-Every finding of R, E and T is fixed in the specification, and no requirement was eased; F1 to F18 are open unless their row says otherwise.
+Every finding of R, E and T is fixed in the specification, and no requirement was eased.
+F1 to F18 are settled in the RTL or in the interface and specification as their rows give; the RTL changes are in commit adc8271, and each old-RTL figure is from ``test=reset`` or ``make reset-random`` run once on the RTL of 2f0c353 with ``ats_core_reset`` added for the bench.
 A finding is closed when the test or run named here shows it, and the specification's review table keeps that state.
 
 Severity is high when the case gives a wrong translation, loses a response, deadlocks, or leaves a target that the plan cannot meet.
@@ -100,17 +101,17 @@ It is medium when a target is missed but the layout or grid plan recovers it wit
    * - T1
      - ``rst_n`` alone while a completion waits in the completion FIFO or on ``ats_cpl_*``. The PCIe controller keeps running. The specification did not say whether that completion is still sent, so the controller could wait for it without end, or resend the invalidation and get two completions for one ``itag``.
      - high
-     - A waiting completion is either transferred by ``msg_clk`` edge 3 after the assertion or dropped. A transferred one belongs to an invalidation that completed before the reset. The PCIe controller resends every invalidation whose completion it has not received, and no completion of an earlier one can follow the resend.
+     - A waiting completion is either transferred by ``msg_clk`` edge 3 after the assertion or dropped. A transferred one belongs to an invalidation that completed before the reset. The PCIe controller resends every invalidation whose completion it has not received, and no completion of an earlier one can follow the resend. Since F4 no completion is transferred after the assertion.
      - ``test=reset``, case ``core_traffic`` (five invalidations dropped, sent again and completed once each); a completion waiting on ``ats_cpl_*`` at the assertion is not driven there, since the bench's completion ready is always high in the reset cases
    * - T2
      - ``msg_clk`` stops while ``msg_rst_n`` is low, as a PCIe controller may do in its own reset. ``message_fifo_open_q`` never falls, the ``clk`` side of the FIFOs never closes, a completion written there survives, and the ``msg_clk`` side opens with pointers that were never reset and sends an old completion.
      - high
-     - No RTL change. Both clocks must run at their ``func`` frequencies while either reset is low, for at least its minimum length. The interface and the integration notes state it.
+     - No RTL change. Both clocks must run at their ``func`` frequencies while either reset is low, for at least its minimum length. The interface and the integration notes state it. Superseded by F2: the FIFO handshake holds while a clock stops, and a reset counts toward its minimum only while both clocks run.
      - none in the bench, which cannot show a stopped clock to be safe; integration requirement
    * - T3
      - The bench and the four-state reset check hold reset for 16 ns, below the 24 ns minimum of ``rst_n``. The chain to the ``msg_clk`` pointer reset takes up to 19.75 ns, so those runs pass only because no synchronizer goes metastable in simulation, and they say nothing of the minimum.
      - high
-     - Every reset run uses the specification's lengths: ``rst_n`` 24 ns and ``msg_rst_n`` 16 ns, alone and together.
+     - Every reset run uses the specification's lengths: ``rst_n`` 24 ns and ``msg_rst_n`` 16 ns, alone and together. Since F3 the minimum of ``msg_rst_n`` is 26 ns.
      - ``test=reset``, case ``minimum``; ``make check-reset-x`` at 24 ns and 16 ns, from both resets, from ``rst_n`` alone and from ``msg_rst_n`` alone
    * - T4
      - ``rst_n`` is asserted one cycle after ``msg_rst_n`` rises, while the FIFOs are still opening. The specification did not say whether a reset may start during the other domain's release.
@@ -135,7 +136,7 @@ It is medium when a target is missed but the layout or grid plan recovers it wit
    * - T8
      - An access offered in the first cycle after each reset ends: a DMA request after ``rst_n`` and an invalidation after ``msg_rst_n`` and after ``rst_n``. The slices now leave reset one edge after the top.
      - low
-     - ``dma<k>_req_ready`` rises at ``clk`` edge 4 after ``rst_n`` rises and ``ats_inv_ready`` at ``msg_clk`` edge 2. An offer held from the first cycle is accepted then and served as usual.
+     - ``dma<k>_req_ready`` rises at ``clk`` edge 4 after ``rst_n`` rises and ``ats_inv_ready`` at ``msg_clk`` edge 2. An offer held from the first cycle is accepted then and served as usual. Since F1 ``ats_inv_ready`` rises at ``msg_clk`` edge 3.
      - ``test=reset``, case ``first_access``
    * - T9
      - ``msg_rst_n`` alone in mid-traffic on the DMA ports, with walks outstanding on AXI and configuration accesses on slice 0.
@@ -148,7 +149,7 @@ Independent review of the reset rules
 
 The reviewer read the requirements, the plan, and the interface and specification as committed in 5b7b473, and no RTL, bench or earlier review.
 Every timeline was worked by hand; no simulation was run for the review.
-Proposed tests are named as the reviewer named them; none of them exists in the bench yet unless the row names a run.
+Proposed tests are named as the reviewer named them; each is a case of ``test=reset`` or a make target, as its row gives.
 
 .. list-table::
    :header-rows: 1
@@ -162,90 +163,90 @@ Proposed tests are named as the reviewer named them; none of them exists in the 
    * - F1
      - A reset asserted within about 12 ns after the ``msg_clk`` side of the FIFOs reopens can reset the write pointer from Gray 11 to 00, two bits at once, while the ``clk`` side is still open and may sample it. A four-phase close handshake, or a stated minimum high time between assertions, is missing.
      - error
-     - open
+     - fixed in RTL (adc8271): a four-phase handshake of ``message_fifo_request`` and ``message_fifo_ack``, so the ``msg_clk`` side's pointers reset only after the ``clk`` side has been seen open and then closed. Shown by ``test=reset``, case ``reset_reassert_release``: each reset asserted again in each 2 ns of the first 16 ns after the reopening, with two words written there, and the RTL assertion that the ``msg_clk`` side's pointers reset only while ``core_fifo_open`` is low. On the RTL of 2f0c353 that assertion fails 3 times in this case and 3 times in case ``minimum``; the ports alone show no fault there, because a simulation without delays samples the two-bit change cleanly
      - ``reset_reassert_release``
    * - F2
      - A reset shorter than its minimum, or a ``msg_clk`` that stops during a reset, leaves the ``msg_clk`` pointers unreset, and stale words go out as completions with old ``itag`` values. The specification says only that the sides can fall out of step.
      - error
-     - open; the interface requires both clocks to run during a reset (T2)
+     - fixed in RTL (adc8271): ``rst_n`` reaches ``msg_clk`` through a reset synchronizer, ``msg_rst_n`` is held by the handshake and by ``message_fifo_close``, so an assertion of any length empties both sides. A stopped clock delays the handshake only, and the minimum length counts while both clocks run (supersedes T2). Shown by case ``reset_short_pulse``: 2.5, 6.5 and 12.5 ns of each reset, a 2.5 ns ``msg_rst_n`` in each 2 ns of the first 8 ns after a reopening, ``msg_clk`` held 40 ns during ``msg_rst_n``, and ``msg_rst_n`` released while ``msg_clk`` is held. On 2f0c353 the case fails with 37 stale completions (21 with no invalidation outstanding, 16 with another ``itag``), and the RTL's pointer assertions fail 6 times
      - ``reset_short_pulse``
    * - F3
      - The ``msg_rst_n`` minimum leaves out the 2.0 ns bound from the pin to its synchronizer and one period of ``message_fifo_open_q``; corrected, the chain is 17.75 ns against the stated 16 ns. Lengths in ns also fail for a spread-spectrum ``msg_clk``.
      - error
-     - open
+     - fixed in the specification (Minimum lengths): the chain counts the pin bound and every stage in periods of each clock, 9 T\ :sub:`m` + 6 T\ :sub:`c` = 25.5 ns for ``msg_rst_n`` from the worst start of the new handshake and 1 T\ :sub:`c` + 2 T\ :sub:`m` = 5.25 ns for ``rst_n``. ``msg_rst_n`` minimum 26 ns, ``rst_n`` 24 ns. A slower clock lengthens each by the same count of periods. Shown by case ``reset_minimum_late`` (the sweep of ``reset_reassert_release``: the second reset at its minimum length from the worst start, with the port checks holding ``ats_inv_ready`` to ``msg_clk`` edge 3 after the rise). On 2f0c353 the case fails, but on the old table's edges, so that run shows no fault of the old length
      - ``reset_minimum_late``
    * - F4
      - ``ats_cpl_valid`` is low from ``msg_clk`` edge 1 after ``msg_rst_n``, so a completion can be transferred after the assertion, against the rule that none is sent.
      - error
-     - open
+     - fixed in RTL (adc8271): ``ats_cpl_valid`` is its register AND the ``msg_clk`` side's open state, low at once at either reset. Shown by case ``reset_message_cpl_edge``: completions held on ``ats_cpl_*`` and in the FIFO with ``ats_cpl_ready`` low at each reset, none sent later. On 2f0c353 ``ats_cpl_valid`` is still high at ``msg_clk`` edge 1 of ``msg_rst_n`` (1 port check) and of ``rst_n`` (3)
      - ``reset_message_cpl_edge``
    * - F5
      - ``ats_inv_ready`` stays high up to ``msg_clk`` edge 3 (6 ns) after ``rst_n`` falls, while the controller behind it is in reset; words accepted then are lost.
      - error
-     - open
+     - fixed in RTL (adc8271): ``u_core_reset_message_sync`` is a reset synchronizer, so ``ats_inv_ready`` is low at once at ``rst_n``. Shown by case ``reset_core_inv_window``: invalidations offered without pause at four phases of ``rst_n``. On 2f0c353, 8 port checks fail there with ``ats_inv_ready`` high at ``msg_clk`` edge 1
      - ``reset_core_inv_window``
    * - F6
      - After ``rst_n`` alone the PCIe controller must resend lost invalidations, but no port tells it that a reset happened, and a controller keeps no copy to replay.
      - error
-     - open
+     - fixed in RTL (adc8271): new output ``ats_core_reset``, high at once from the assertion of ``rst_n`` to ``msg_clk`` edge 2 after it rises; the interface states the controller's rule. Shown by case ``reset_core_inv_no_resend``: the controller model resends on ``ats_core_reset`` and each resent invalidation completes once. 2f0c353 has no such port; the old-RTL run took it as NOT of the old synchronizer, which rises late (10 port checks fail). The floorplan's pin list does not name the port yet
      - ``reset_core_inv_no_resend``
    * - F7
      - Which PCIe event (function-level reset, conventional reset) drives which reset is not stated.
      - gap
-     - open
+     - fixed in the interface and the integration notes: a conventional reset asserts both resets, a function-level reset must assert ``rst_n``, and ``msg_rst_n`` alone keeps the translations. Case ``reset_message_keeps``: a cached translation is a hit with no AXI read after ``msg_rst_n`` alone
      - ``reset_message_keeps``
    * - F8
      - ``m_axi_arvalid`` falls only at ``clk`` edge 1 after ``rst_n``, so a read address can be transferred in reset; a shared interconnect cannot reset one end alone.
      - error
-     - open
+     - fixed in RTL (adc8271): ``m_axi_arvalid`` is its register AND ``core_rst_n``, low at once. Shown by case ``reset_core_axi_edge``: a read address held with ``arready`` low at ``rst_n``. On 2f0c353 it fails with ``m_axi_arvalid`` high at ``clk`` edge 1. ``reset_core_axi_stale_beat`` is E2's case: ``make review-cases`` fails ``test=reset`` with ``+memory_keeps_reads``
      - ``reset_core_axi_edge``, ``reset_core_axi_stale_beat``
    * - F9
      - The slice's ``rst_n`` is called synchronous to ``clk`` but asserts asynchronously; the synchronous-reset flops that see it are not in the crossing list.
      - gap
-     - open
+     - fixed in the specification (Resets): the asynchronous fall of ``core_rst_n`` and of the slice's ``rst_n`` into synchronously reset flops is a reset-domain crossing inside the ``clk`` domain, safe because the reset holds one more edge; sign-off's crossing check does not judge it, so the crossing list does not name it. Case ``reset_assert_phase``: ``rst_n`` at five phases of the ``clk`` period, port checks hold
      - ``reset_assert_phase``
    * - F10
      - The "edge n+1" branch of the port tables cannot be reached in a zero-delay simulation.
      - gap
-     - open
+     - fixed in the interface: a simulation without delays shows edge n only, and the bench accepts n and n+1. No test: ``reset_sync_late`` cannot reach edge n+1 without delays, and was not written
      - ``reset_sync_late``
    * - F11
      - At ``msg_rst_n`` the ``clk`` side stays open for up to 5.75 ns, so the controller can take the head word and run it; "discarded and has no effect" and "DMA ports not affected" are then false.
      - error
-     - open
+     - fixed in the interface: a waiting invalidation is discarded or run, one that runs only drops translations, and the DMA ports keep their function; the ``clk`` side closes within 9.75 ns, or 17.5 ns after a recent release. Shown by case ``reset_message_head_word``: none of the waiting invalidations completes, and a translation outside their ranges is still a hit
      - ``reset_message_head_word``
    * - F12
      - ``CNT_INVALIDATIONS`` counts completions written, some of which a reset drops, while the interface says completions sent.
      - wording
-     - open
+     - fixed in the interface: ``CNT_INVALIDATIONS`` counts completions written into the completion FIFO. Shown by case ``reset_message_counter``: two completions held and dropped by ``msg_rst_n`` are counted (2 before, 4 after)
      - ``reset_message_counter``
    * - F13
      - From a random start, ``ats_cpl_valid`` can send a random ``itag`` before ``msg_clk`` edge 3; requiring both clocks during any reset excludes the usual power-up order.
      - error
-     - open
+     - fixed in RTL (adc8271) and the interface: the outputs that the resets gate take their reset values at once from any start state, and at power-up the minimum of ``rst_n`` counts once both clocks run. Shown by ``make reset-random`` (four random draws, both resets and ``rst_n`` alone, 8 of 8 pass). On 2f0c353, 3 of 4 draws fail: ``ats_cpl_valid`` high for 3.3 ns before the first ``msg_clk`` edge (draw 1), ``m_axi_arvalid`` high (draws 2 and 4)
      - ``reset_power_up_random``
    * - F14
      - The interface and the specification disagree on which registers reset leaves unset; payload outputs can be unknown after reset and are not listed.
      - wording
-     - open; ``make check-reset-x`` checks control outputs only
+     - fixed in the interface and the specification: both list the same registers left unset and the payload outputs unknown after reset. ``make check-reset-x`` checks the 57 control outputs, ``ats_core_reset`` added, 0 unknown in each of its three runs; payload outputs are not checked
      - ``reset_x_outputs``
    * - F15
      - The valid-hold and one-response rules of the port sections have no reset exceptions, and two sentences on responses at ``clk`` edge 1 contradict each other.
      - wording
-     - open
+     - fixed in the interface: the valid-hold and one-response rules name the reset exception, and a request whose response is not transferred by ``clk`` edge 1 of ``rst_n`` gets none. Case ``reset_valid_drop``: the controller model accepts ``ats_cpl_valid`` falling without a transfer only while a reset is low or ``ats_core_reset`` is high
      - ``reset_valid_drop``
    * - F16
      - For both resets together, "the earlier assertion counts" is undefined, and the chain named is wrong when ``rst_n`` falls first.
      - wording
-     - open; ``test=reset`` case ``minimum`` runs both orders
+     - fixed in the interface and the specification: each port takes the state of the first assertion and leaves reset as the later rise gives; the chain is given for each order. Case ``minimum`` (``reset_overlap_orders``) runs both orders and each reset in ``clk`` cycles 0 to 5 of the other's release
      - ``reset_overlap_orders``
    * - F17
      - The ``clk`` side opens one ``msg_clk`` period plus 2 or 3 ``clk`` edges after ``msg_rst_n`` rises, up to 5.75 ns, not "two or three ``clk`` edges".
      - wording
-     - open
+     - fixed in the interface: the ``clk`` side opens 2 or 3 ``clk`` edges, up to 3.75 ns, after the ``msg_clk`` side, and the first invalidation reaches the controller at most one ``clk`` cycle later than in normal operation. Case ``first_access`` checks the transfer at ``msg_clk`` edge 4 or 5 after each rise; the latency to the controller is derived, not measured
      - ``reset_first_inval_latency``
    * - F18
      - One ``local_rst_n`` flop drives both the DMA port gates and the reset of every slice register within one ``clk`` period; no duplicate, buffer tree or budget is stated.
      - gap
-     - open; the slice's placed timing reads +454.5 ps from ``rst_n`` to ``local_rst_n`` and the routed sign-off times the fan-out
+     - fixed in the specification (Slices): the layout's repair builds the tree of ``local_rst_n``, no copy is made, and both paths have one ``clk`` period less setup, timed by sign-off's slack check at both corners. Case ``first_access`` (``reset_slice_release_edge``) checks ``req_ready`` at ``clk`` edge 4. The routed timing of this RTL is not rerun
      - ``reset_slice_release_edge``

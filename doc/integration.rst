@@ -29,8 +29,9 @@ Clocks
      - 60 ps / 8 ps
      - asynchronous to ``clk``
 
-Both clocks must run at their ``func`` frequencies whenever either reset is low and whenever a port is in use.
-``msg_clk`` must not stop while ``msg_rst_n`` is low, because the block empties the FIFOs between the clocks with edges of both.
+Both clocks must run at their ``func`` frequencies whenever a port is in use.
+A reset counts toward its minimum length only while both clocks run, because the block empties the FIFOs between the clocks with edges of both.
+A clock may stop while a reset is low; the FIFOs then empty once it runs again.
 ``msg_clk`` times only the ``ats_inv_*`` and ``ats_cpl_*`` ports.
 The block has no divided or generated clock at its ports.
 
@@ -55,13 +56,15 @@ The block has one reset for each clock domain, both active low.
    * - ``msg_rst_n``
      - west
      - ``msg_clk``: the ATS ports
-     - 16 ns
+     - 26 ns
      - the PCIe controller
 
 The assertion of either reset may be asynchronous to both clocks, and the block synchronizes each release to its own clock.
 Either reset alone also empties both FIFOs between the clocks.
 The resets may be asserted alone or together, at any time, and each assertion must last its own minimum length with both clocks running.
-At power-up ``rst_n`` must be asserted, because ``msg_rst_n`` alone does not reset the ``clk`` domain.
+At power-up ``rst_n`` must be asserted for its minimum length after both clocks run, because ``msg_rst_n`` alone does not reset the ``clk`` domain.
+A conventional reset of the PCIe link resets the chip and asserts both resets.
+A function-level reset of the function that owns the cache must assert ``rst_n``, because no cached translation may survive it.
 During ``shift`` both must be held high.
 The behaviour of the ports at each reset is given in the interface, section Clocks and resets, and the specification, section Resets, derives the minimum lengths.
 
@@ -70,7 +73,10 @@ A request without a response at the assertion of ``rst_n`` gets none.
 
 The PCIe controller is reset by ``msg_rst_n`` and not by ``rst_n``.
 At a reset of either domain the block drops every invalidation whose completion has not been transferred on ``ats_cpl_*``, and sends no completion for it afterwards.
-The PCIe controller must send each such invalidation again after ``ats_inv_ready`` rises, if it still needs it.
+``ats_cpl_valid`` and ``ats_inv_ready`` fall at the assertion, asynchronously to ``msg_clk``, and a transfer that the controller saw at that edge counts as dropped.
+``ats_core_reset`` is high from the assertion of ``rst_n`` until ``msg_clk`` edge 2 after it rises.
+When the controller sees it high, it must send each invalidation without a completion again after ``ats_inv_ready`` rises, or complete it itself, since the cache is empty.
+After ``msg_rst_n`` the controller is reset itself, and must send again each invalidation that it still needs.
 A reset of ``msg_rst_n`` alone keeps every cached translation, and a reset of ``rst_n`` drops them all.
 
 AXI slave
@@ -85,6 +91,7 @@ The AXI slave must be reset with ``rst_n``, by the same reset or one that covers
 It must discard every read that is outstanding on ``m_axi_*`` when ``rst_n`` is asserted, and return none of their beats after ``rst_n`` rises.
 After reset the walker reuses the same ``arid`` values, and it would take an old beat as the answer to a new read.
 ``m_axi_rready`` is low from the assertion of ``rst_n`` until the second rising edge of ``clk`` after it rises.
+``m_axi_arvalid`` falls at the assertion of ``rst_n`` without a transfer, together with the slave's own reset.
 ``msg_rst_n`` has no effect on the AXI port, and walks continue through it.
 
 Port timing budgets
@@ -138,7 +145,7 @@ Signals are routed on M1 to M7, and M8 and M9 carry the supply only.
      - ``dma0_*`` to ``dma7_*``, in slice order west to east, each port above its slice's column
      - the eight DMA engines
    * - West
-     - ``ats_inv_*``, ``ats_cpl_*``, ``msg_clk``, ``msg_rst_n``, ``pt_in[575:0]``
+     - ``ats_inv_*``, ``ats_cpl_*``, ``ats_core_reset``, ``msg_clk``, ``msg_rst_n``, ``pt_in[575:0]``
      - the PCIe controller
    * - East
      - ``pt_out[575:0]``, ``m_axi_*``

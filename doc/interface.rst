@@ -28,6 +28,9 @@ Clocks and resets
    * - ``msg_rst_n``
      - in
      - Reset of the ``msg_clk`` domain, active low, asynchronous assertion. West edge, from the PCIe controller.
+   * - ``ats_core_reset``
+     - out
+     - High while the ``clk`` domain is in reset: from the assertion of ``rst_n``, at once, to ``msg_clk`` edge 2 after it rises. Timed to ``msg_clk``. West edge, to the PCIe controller.
    * - ``scan_en``
      - in
      - Scan shift enable. Held at 0 in functional operation.
@@ -43,8 +46,17 @@ Each clock domain has its own reset.
 ``msg_rst_n`` resets the ``msg_clk`` domain, which holds only the ATS ports.
 Either reset alone also empties both asynchronous FIFOs between the domains, the invalidation FIFO and the completion FIFO, on both sides.
 The resets may be asserted alone or together, in any order, and at any time, also while the other domain is leaving reset.
-Each assertion must last its own minimum length.
-Both clocks must run at their ``func`` frequencies while either reset is low; in particular ``msg_clk`` must not stop during ``msg_rst_n``.
+
+A conventional reset of the PCIe link (cold, warm or hot reset) resets the chip, so it asserts both resets.
+A function-level reset of the function that owns the cache must assert ``rst_n``, because it clears the function's ATS Enable bit and no cached translation may survive it.
+``msg_rst_n`` alone is a reset of the PCIe controller's message logic that keeps the translations, and is never the only reset of a function-level reset.
+
+Both inputs assert asynchronously, and the block releases each one on edges of the clocks it reaches.
+Each assertion is caught by reset synchronizers, however short it is, and empties both FIFOs on both sides.
+No word written before the assertion is delivered after it, even after a reset shorter than its minimum or one during which a clock stops.
+Each reset must be low for its minimum length while both clocks run at their ``func`` frequencies.
+A clock may stop while a reset is low, and the minimum length then counts from the time it runs again.
+After a shorter reset the ports follow the tables below at the assertion, but ``ats_inv_ready`` can rise later than the tables give.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -56,19 +68,29 @@ Both clocks must run at their ``func`` frequencies while either reset is low; in
      - 24 ns
      - 19.2 of ``clk``, 12 of ``msg_clk``
    * - ``msg_rst_n``
-     - 16 ns
-     - 12.8 of ``clk``, 8 of ``msg_clk``
+     - 26 ns
+     - 20.8 of ``clk``, 13 of ``msg_clk``
 
-A reset shorter than its minimum can leave the two sides of a FIFO out of step.
-The specification, section Resets, derives both lengths.
+The specification, section Resets, derives both lengths as a count of periods of each clock.
+A clock slower than its ``func`` frequency, for example one with spread spectrum, lengthens each reset by the same count of its longer periods.
 
-At power-up ``rst_n`` must be asserted for at least its minimum length.
-``rst_n`` alone brings every register of both domains to its reset value from any start state, except the SRAM contents, the FIFO words and the pass-through bus.
+At power-up ``rst_n`` must be asserted for at least its minimum length after both clocks run.
 ``msg_rst_n`` alone is not enough at power-up, because it does not reset the ``clk`` domain.
+From any start state, while ``rst_n`` is low, ``ats_inv_ready``, ``ats_cpl_valid``, ``m_axi_arvalid`` and ``m_axi_rready`` are low and ``ats_core_reset`` is high, with no clock edge needed.
+``dma<k>_req_ready`` and ``dma<k>_rsp_valid`` are low from ``clk`` edge 1.
+``rst_n`` alone brings every register of both domains to its reset value from any start state, except the SRAM contents, the FIFO words, the pass-through bus and the data registers that a valid bit qualifies.
+So every control output (each ready, each valid and ``ats_core_reset``) is known after reset.
+The payload outputs stay unknown until their valid first rises: ``dma<k>_rsp_pa``, ``_size``, ``_fault``, ``_cause`` and ``_id``, ``m_axi_arid``, ``m_axi_araddr``, ``m_axi_arcache``, ``m_axi_arprot`` and ``ats_cpl_itag``.
+``pt_out`` is unknown until two cycles of ``pt_in`` have passed.
 
 In the tables below, edge n is the n-th rising edge of the named clock after the reset input changes.
 An edge may be one later when the change falls within a synchronizer's setup window, so a rule that names edge n also holds at edge n+1.
+A simulation without delays has no setup window and shows edge n only; a bench accepts both.
 A reset "ends" when its input rises.
+"At once" means without a clock edge, within the delay from the pin.
+
+At a reset a valid may fall without a transfer, as the tables give, and the transfer that it offered is dropped.
+This is the one exception to the rule that a valid holds until its transfer.
 
 Ports at a reset of ``rst_n``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -89,29 +111,31 @@ Ports at a reset of ``rst_n``
      - Low at once.
      - High from ``clk`` edge 2.
    * - ``m_axi_arvalid``
-     - Low from ``clk`` edge 1.
+     - Low at once. A read address on offer is dropped.
      - Low until a walk starts.
    * - ``ats_inv_ready``
-     - Low from ``msg_clk`` edge 2. An invalidation transferred at edge 2 or earlier and not completed is dropped, as below.
-     - High from ``msg_clk`` edge 2.
+     - Low at once.
+     - High from ``msg_clk`` edge 3.
    * - ``ats_cpl_valid``
-     - Low from ``msg_clk`` edge 3. A completion transferred at edge 3 or earlier is that of an invalidation that completed before the assertion.
+     - Low at once. A completion on offer is dropped.
      - Low until an invalidation accepted after the reset completes.
+   * - ``ats_core_reset``
+     - High at once.
+     - Low from ``msg_clk`` edge 2.
 
 A reset of ``rst_n`` clears the registers, the walk cache, the valid bits and the miss tables, so no translation survives it.
 The SRAM contents are not cleared: an entry is used only when its valid bit (a flop) is set.
 The top's ``clk`` logic leaves reset at ``clk`` edge 2 after ``rst_n`` rises, and each slice at edge 3, one edge later, because each slice registers its reset beside its DMA port.
 
-Every invalidation accepted on ``ats_inv_*`` whose completion has not been transferred on ``ats_cpl_*`` at the assertion is dropped.
+Every invalidation accepted on ``ats_inv_*`` whose completion has not been transferred on ``ats_cpl_*`` before the assertion is dropped, and no completion is ever sent for it.
 This covers invalidations waiting in the invalidation FIFO, the one in progress, and completions waiting in the completion FIFO or on ``ats_cpl_*``.
-A completion that waits at the assertion is either transferred by ``msg_clk`` edge 3 or dropped, and which one happens depends on where it is in the crossing.
-Apart from the completions transferred up to ``msg_clk`` edge 3, the block sends no completion for any invalidation accepted before the assertion.
-The PCIe controller is not reset by ``rst_n``, and it must send again each invalidation whose completion it has not received.
+The PCIe controller is not reset by ``rst_n``, and ``ats_core_reset`` tells it that these invalidations are lost.
+When it sees ``ats_core_reset`` high, the controller must either send each of them again once ``ats_inv_ready`` is high, or complete each one itself, since no translation survives the reset.
 A resent invalidation completes as usual.
 The cache is empty after the reset, so a resent invalidation has nothing left to drop.
 
 The DMA engines and the AXI slave must be reset with ``rst_n``.
-Every request without a response at the assertion gets none.
+A request whose response has not been transferred by ``clk`` edge 1 gets none.
 The AXI slave must discard every read that is outstanding on ``m_axi_*`` at the assertion before ``rst_n`` rises, because the walker reuses the same ``arid`` values after reset and would take an old beat as the answer to a new read.
 
 Ports at a reset of ``msg_rst_n``
@@ -125,45 +149,52 @@ Ports at a reset of ``msg_rst_n``
      - After ``msg_rst_n`` rises
    * - ``ats_inv_ready``
      - Low at once.
-     - High from ``msg_clk`` edge 2.
+     - High from ``msg_clk`` edge 3.
    * - ``ats_cpl_valid``
-     - Low from ``msg_clk`` edge 1.
+     - Low at once. A completion on offer is dropped.
      - Low until an invalidation accepted after the reset completes.
-   * - DMA and AXI ports
+   * - ``ats_core_reset``
      - Not affected.
+     - Not affected.
+   * - DMA and AXI ports
+     - Not affected. Translations stay cached, except those of an invalidation that runs at the reset, as below.
      - Not affected.
 
 A reset of ``msg_rst_n`` keeps every cached translation, walk and DMA transfer.
-Every invalidation accepted on ``ats_inv_*`` whose completion has not been transferred on ``ats_cpl_*`` at the assertion is dropped, and no completion is ever sent for it:
+Every invalidation accepted on ``ats_inv_*`` whose completion has not been transferred on ``ats_cpl_*`` before the assertion is dropped, and no completion is ever sent for it:
 
-- An invalidation waiting in the invalidation FIFO is discarded and has no effect.
-- The invalidation in progress in the ``clk`` domain, if any, runs to its end, so its range is dropped from the slices and the walk cache, but its completion is discarded.
+- An invalidation waiting in the invalidation FIFO is either discarded or run. The ``clk`` side of the FIFO closes up to 9.75 ns after the assertion, or up to 17.5 ns when the assertion comes within that time after the previous release (specification, section Resets). Until then the controller can take the invalidation at the head of the FIFO.
+- An invalidation that runs, the one in progress at the assertion or one taken from the head, runs to its end: its range is dropped from the slices and the walk cache, but its completion is discarded.
 - A completion waiting in the completion FIFO or on ``ats_cpl_*`` is discarded.
 
-Which of the waiting invalidations the controller had already taken is not seen at the ports.
+An invalidation only drops translations, so one that runs at the reset changes no response.
+A later request to a dropped translation misses and walks again.
+Which of the waiting invalidations ran is not seen at the ports.
 A bench therefore checks that none of them gets a completion, and not which of their ranges were dropped.
 The PCIe controller must send again each invalidation that it still needs, and the resent invalidation completes as usual.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-When both resets are low at once, the ports behave as at each reset alone, and the earlier assertion counts.
-The ``clk`` domain's ports leave reset as the table for ``rst_n`` gives, counted from the rise of ``rst_n``.
-``ats_inv_ready`` rises at ``msg_clk`` edge 2 after the later of the two rises.
+When both resets are low at once, each port takes the state that the first assertion gives it in its table, and holds it while either reset is low.
+The ``clk`` domain's ports and ``ats_core_reset`` leave reset as the table for ``rst_n`` gives, counted from the rise of ``rst_n``.
+``ats_inv_ready`` rises at ``msg_clk`` edge 3 after the later of the two rises.
+Each assertion must still last its own minimum length.
 
 The first transfer after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A transfer may be offered in the first cycle after a domain leaves reset.
 The port accepts it when its ready rises, as the tables above give, and it is served as in normal operation.
-An invalidation accepted on ``ats_inv_*`` right after a reset reaches the ``clk`` domain two or three ``clk`` cycles after that domain's FIFO side has opened, so it completes a few cycles later than in normal operation.
+After either reset the ``msg_clk`` side of the FIFOs opens at ``msg_clk`` edge 3 and the ``clk`` side 2 or 3 ``clk`` edges later, up to 3.75 ns.
+An invalidation accepted at ``msg_clk`` edge 4, the first possible one, therefore reaches the controller at most one ``clk`` cycle later than in normal operation.
 
 DMA request and response ports
 -------------------------------
 
 One request channel and one response channel for each slice ``k`` (0 to 7), on the north edge in slice order.
 Both are valid/ready channels: a transfer takes place at a rising edge of ``clk`` where valid and ready are both high.
-A valid, once raised, holds with its payload until the transfer.
+A valid, once raised, holds with its payload until the transfer or a reset of ``rst_n`` (section Clocks and resets).
 
 .. list-table:: Request channel ``dma<k>_req_``
    :header-rows: 1
@@ -218,7 +249,7 @@ A valid, once raised, holds with its payload until the transfer.
      - out
      - The request's ``id``.
 
-Every accepted request gets exactly one response.
+Every accepted request gets exactly one response, unless a reset of ``rst_n`` drops it (section Clocks and resets).
 Responses return in any order.
 Two requests with the same ``id`` may be outstanding; the engine must not rely on their order.
 
@@ -512,7 +543,7 @@ Slice 0 holds ``req_ready`` low while a configuration access is in progress, so 
      - ``CNT_INVALIDATIONS``
      - read
      - 0
-     - completions sent (32 bits, wraps)
+     - completions written into the completion FIFO (32 bits, wraps); one that a reset of ``msg_rst_n`` discards later is counted, and one that the controller drops at such a reset is not
 
 A change of ``PT_BASE`` or ``enable`` applies to walks that start after the write's response; cached translations stay until invalidated.
 

@@ -552,34 +552,43 @@ This section gives the structure behind it.
    * - ``u_core_reset_sync``
      - ``atc_reset_sync``, ``clk``
      - ``rst_n``
-     - ``core_rst_n``: every ``clk`` register of the top, and each slice's ``rst_n``
+     - ``core_rst_n``: every ``clk`` register of the top, each slice's ``rst_n``, the ``clk`` side of the FIFO handshake, and ``m_axi_arvalid`` and ``m_axi_rready`` at once
    * - ``u_message_reset_sync``
      - ``atc_reset_sync``, ``msg_clk``
      - ``msg_rst_n``
-     - ``message_rst_n``: with ``message_core_rst_n``, closes the ``msg_clk`` side of both FIFOs and resets ``ats_cpl_valid``
+     - ``message_rst_n``: with ``message_core_rst_n``, closes the ``msg_clk`` side of both FIFOs
    * - ``u_core_reset_message_sync``
-     - ``atc_sync``, ``msg_clk``
+     - ``atc_reset_sync``, ``msg_clk``
      - ``rst_n``
-     - ``message_core_rst_n``: ``rst_n`` seen in the ``msg_clk`` domain
+     - ``message_core_rst_n``: ``rst_n`` seen in the ``msg_clk`` domain; resets the handshake's ``msg_clk`` registers and drives ``ats_core_reset``
    * - ``u_fifo_core_sync``
      - ``atc_sync``, ``clk``
-     - ``message_fifo_open_q``
+     - ``message_fifo_request``
      - ``core_fifo_open``: opens the ``clk`` side of both FIFOs
    * - ``u_fifo_message_sync``
      - ``atc_sync``, ``msg_clk``
      - ``core_fifo_open``
-     - ``message_fifo_closed_n``: lets the ``msg_clk`` side's pointers reset
+     - ``message_fifo_ack``: the ``clk`` side's state, seen in ``msg_clk``
 
 An ``atc_reset_sync`` asserts its output at once and releases it on the second rising edge of its clock.
 Its two flops are the only ones with an asynchronous reset, because no ASAP7 scan flop has one.
+An assertion that reaches their reset pins is caught however short it is, and the output stays low until the second edge after the input rises.
 An ``atc_sync`` is a plain two-flop synchronizer, so it asserts and releases on its clock's edges.
 Every other flop resets synchronously.
+
+An output of ``atc_reset_sync`` falls asynchronously and reaches flops that reset synchronously.
+Such a flop resets at the first edge after the fall, or one edge later when the fall lands in its setup window, and its reset holds from then on.
+These are reset-domain crossings inside one clock domain, not clock-domain crossings, and sign-off's crossing check does not judge them.
+They are safe because the reset stays low for at least one more edge, so every register that saw it late resets at that edge.
+The bench asserts ``rst_n`` at five phases of the ``clk`` period (case ``reset_assert_phase``).
 
 Slices
 ^^^^^^
 
 ``core_rst_n`` reaches each slice's ``rst_n`` pin through a buffer spine along the central channel.
+The slice's ``rst_n`` asserts asynchronously, when ``core_rst_n`` falls, and releases on a ``clk`` edge.
 The slice registers it once in ``local_rst_n``, placed beside its DMA ports, and every register of the slice resets on ``local_rst_n``.
+``local_rst_n`` takes the assertion as the first stage of a synchronizer does: at the edge after the fall it is low, or it resolves to either value and is low one edge later.
 ``req_ready`` is ``req_ready_q`` AND ``local_rst_n``, and ``rsp_valid`` is the response queue's output register AND ``local_rst_n``.
 Both therefore fall one ``clk`` edge after the assertion reaches the slice, and the slice's logic resets at the edge after that.
 A request transferred at the edge where ``req_ready`` falls enters a slice that is not yet in reset, and the reset discards it one edge later.
@@ -588,91 +597,130 @@ The slice leaves reset one ``clk`` edge after the top's ``clk`` logic.
 ``req_ready_q`` is computed first at that edge, so ``req_ready`` rises one edge later, at ``clk`` edge 4 after ``rst_n`` rises.
 
 The reset spine ends at ``local_rst_n``, so it is a register-to-register path of one ``clk`` period.
+``local_rst_n`` drives the DMA port gates and the reset of every slice register in the same period.
+The layout's repair builds its buffer tree, no copy of the register is made, and the budget of both paths is the ``clk`` period less setup, timed at both corners by sign-off's slack check.
+The placed slice reads +454.5 ps from ``rst_n`` to ``local_rst_n`` and +258.0 ps from ``local_rst_n`` to ``req_ready`` (finding L5).
 Before this register the spine ran through the slice's AND gate to the DMA port within the port's 500 ps budget, and flat timing read -21.9 ps on that path (finding L5).
-``m_axi_rready`` is still ``core_rst_n`` itself, a path inside the top.
+``m_axi_rready`` is still ``core_rst_n`` itself, a path inside the top, and ``m_axi_arvalid`` is its address register AND ``core_rst_n``, so both fall at once.
 
 FIFO resets
 ^^^^^^^^^^^
 
 Either reset empties both asynchronous FIFOs, on both sides.
-Each side is first closed, so that its handshakes stop, and its pointers are reset only once the other side is closed too.
+Each side is first closed, so that its handshakes stop, and its pointers are reset only while the other side is closed.
 A pointer that jumps to zero changes several Gray bits at once, and the other side must not sample it while it is open.
-A FIFO side that stays in a running domain also closes and opens only on its own clock's edges, so its logic never sees an asynchronous change.
+The two sides follow a four-phase handshake of ``message_fifo_request`` (``msg_clk``) and its acknowledge ``message_fifo_ack``, which is ``core_fifo_open`` seen in ``msg_clk``.
 
-- ``message_fifo_open`` is ``message_rst_n`` AND ``message_core_rst_n``. It closes the ``msg_clk`` side: ``ats_inv_ready`` is low and the ``ats_cpl_valid`` register resets while it is low.
-- ``message_fifo_open_q`` is a register of it, the one signal that crosses to ``clk``.
-- ``core_fifo_open`` closes the ``clk`` side and resets its pointers and synchronizers. The invalidation FIFO shows no word to the controller, and the completion FIFO takes none.
-- ``message_fifo_closed_n`` is ``core_fifo_open`` seen in ``msg_clk``. The ``msg_clk`` side's pointers and synchronizers reset while both ``message_fifo_open`` and ``message_fifo_closed_n`` are low.
+- ``message_fifo_open`` is ``message_rst_n`` AND ``message_core_rst_n``. It falls at once at either reset.
+- The ``msg_clk`` side is open while ``message_fifo_open`` and ``message_fifo_request`` are both high. Closed, it holds ``ats_inv_ready`` and ``ats_cpl_valid`` low, and clears the completion register behind ``ats_cpl_valid``.
+- ``message_fifo_request`` changes only at an edge where it equals ``message_fifo_ack``, and then takes the value of ``message_fifo_open``. It is the one signal that crosses to ``clk``.
+- ``core_fifo_open`` is ``message_fifo_request`` seen in ``clk``. It opens the ``clk`` side, and while it is low the ``clk`` side's pointers and synchronizers reset. The invalidation FIFO then shows no word to the controller, and the completion FIFO takes none.
+- The ``msg_clk`` side's pointers and synchronizers reset while ``message_fifo_request`` and ``message_fifo_ack`` are both low, that is once the ``clk`` side has been seen closed after the request fell.
 
-On release, the ``msg_clk`` side opens first, with its pointers at zero, and the ``clk`` side opens two or three ``clk`` edges later.
+After ``msg_rst_n`` the request falls only once the ``clk`` side has acknowledged the last opening, so a reset that comes soon after a release still waits for the ``clk`` side to close before the ``msg_clk`` side's pointers jump (finding F1).
+An assertion of any length holds ``message_fifo_open`` low for at least one ``msg_clk`` edge, and ``message_fifo_close`` keeps it until the request has fallen, so the ``msg_clk`` side stays closed until the handshake has run and a short reset empties both FIFOs too (finding F2).
+A ``msg_clk`` that stops during the reset holds the handshake where it is; the ``msg_clk`` side stays closed and resumes the handshake when the clock runs again.
+Two assertions in the RTL check the rule in every simulation: at a ``msg_clk`` edge where the ``msg_clk`` side's pointers reset, ``core_fifo_open`` is low, and at a ``clk`` edge where ``core_fifo_open`` falls, the ``msg_clk`` side is closed.
+
+``rst_n`` resets both sides at once instead.
+``message_core_rst_n`` closes the ``msg_clk`` side at once and resets the request and the acknowledge, and ``core_rst_n`` resets ``core_fifo_open``.
+Both paths from the pin are bounded by one ``clk`` period (1.25 ns), so the two sides reset within one period of each other. A value that the ``clk`` side's first stage samples in between leaves the second stage only at the edge where the ``clk`` side closes, and the ``msg_clk`` side's synchronizers are already in reset when the ``clk`` side's pointers jump.
+The ``clk`` domain is in reset itself, so no logic there acts on the ``clk`` side's change.
+
+On release, the ``msg_clk`` side opens first, with its pointers at zero, at ``msg_clk`` edge 3 after the later rise, and the ``clk`` side opens two or three ``clk`` edges later.
 An invalidation written in between waits in the FIFO.
 
 Invalidation controller
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 ``rst_n`` resets the controller with the rest of the ``clk`` domain, so an invalidation in progress stops, and the slices and the walk cache are cleared with it.
-While the controller is in reset it takes no word, but the invalidation FIFO's ``clk`` side still pops the words that it shows until ``core_fifo_open`` falls, and they are lost.
+``core_fifo_open`` falls at ``clk`` edge 1 or 2 after the assertion, so the invalidation FIFO's ``clk`` side pops no word after that edge.
+``ats_core_reset`` is NOT ``message_core_rst_n``, and tells the PCIe controller that every invalidation without a completion is lost.
 
 At ``msg_rst_n`` alone the controller keeps running.
 When ``core_fifo_open`` is low while an invalidation is in progress, the controller sets ``completion_drop``.
 That invalidation then runs to its end in the slices and the walk cache, and the controller finishes it without writing a completion.
-``CNT_INVALIDATIONS`` counts only completions written, so a dropped one is not counted.
+Until ``core_fifo_open`` falls, the controller can take the invalidation at the head of the FIFO, which then also runs without a completion.
+``CNT_INVALIDATIONS`` counts completions written into the completion FIFO.
+A dropped one is not counted, and one written before the assertion and discarded by it is counted.
 
 Minimum lengths
 ^^^^^^^^^^^^^^^
 
 A two-flop synchronizer passes a change in at most three periods of its clock: up to one period to its first sampling edge, one more when that edge falls within the setup window, and one for the second flop.
-The minimum lengths follow from the longest chain of synchronizers that each reset must pass before every register it clears has reset.
-Both clocks must run at their ``func`` frequencies throughout.
+The minimum lengths follow from the longest chain that each reset must pass before every register it clears has reset and the FIFO handshake is back at rest.
+Each chain starts at the pin, with the bound of the constraints from the pin to the reset synchronizers.
+Below, T\ :sub:`c` is the longest ``clk`` period and T\ :sub:`m` the longest ``msg_clk`` period; at the ``func`` frequencies they are 1.25 ns and 2.0 ns.
+
+.. list-table:: ``msg_rst_n`` alone, from its assertion, worst start: the request has just risen after a release
+   :header-rows: 1
+
+   * - Step
+     - Periods
+     - Latest (ns)
+   * - Pin to ``u_message_reset_sync``, the constraints' bound
+     - 1 T\ :sub:`m`
+     - 2.0
+   * - ``u_fifo_core_sync`` opens the ``clk`` side for the earlier request
+     - 3 T\ :sub:`c`
+     - 5.75
+   * - ``u_fifo_message_sync`` acknowledges it
+     - 3 T\ :sub:`m`
+     - 11.75
+   * - ``message_fifo_request`` falls
+     - 1 T\ :sub:`m`
+     - 13.75
+   * - ``u_fifo_core_sync`` closes the ``clk`` side, its pointers reset one ``clk`` period later
+     - 3 T\ :sub:`c`
+     - 17.5
+   * - ``u_fifo_message_sync`` shows the ``clk`` side closed
+     - 3 T\ :sub:`m`
+     - 23.5
+   * - ``msg_clk`` side pointers reset
+     - 1 T\ :sub:`m`
+     - 25.5
+
+The chain is 9 T\ :sub:`m` + 6 T\ :sub:`c`, 25.5 ns.
+From the usual start, with the handshake at rest, the first two steps drop out, the request falls within 2 T\ :sub:`m` of the pin bound (setup window included), and the chain is 7 T\ :sub:`m` + 3 T\ :sub:`c`, 17.75 ns.
+The minimum length of ``msg_rst_n`` is 26 ns (13 ``msg_clk`` periods), which leaves 0.5 ns beyond the worst chain.
 
 .. list-table:: ``rst_n`` alone, from its assertion
    :header-rows: 1
 
    * - Step
+     - Periods
      - Latest (ns)
-   * - ``u_core_reset_message_sync`` closes the ``msg_clk`` side, 3 periods of 2.0 ns
-     - 6.0
-   * - ``message_fifo_open_q``, 1 period
-     - 8.0
-   * - ``u_fifo_core_sync`` closes the ``clk`` side, 3 periods of 1.25 ns
-     - 11.75
-   * - ``clk`` side pointers reset, 1 period
-     - 13.0
-   * - ``u_fifo_message_sync``, 3 periods of 2.0 ns
-     - 17.75
-   * - ``msg_clk`` side pointers reset, 1 period
-     - 19.75
+   * - Pin to both reset synchronizers, the constraints' bound
+     - 1 T\ :sub:`c`
+     - 1.25
+   * - ``msg_clk`` side's pointers, request and acknowledge reset, setup window included
+     - 2 T\ :sub:`m`
+     - 5.25
+   * - ``clk`` registers of the top, ``core_fifo_open`` and ``local_rst_n`` reset, setup window included
+     - 2 T\ :sub:`c`
+     - 3.75
+   * - Slice registers and the ``clk`` side's pointers reset
+     - 1 T\ :sub:`c`
+     - 5.0
 
-The ``clk`` domain's own registers reset within three ``clk`` edges (3.75 ns): the top's at edge 1 or 2, the slices' one edge later.
-The minimum length of ``rst_n`` is 24 ns, which leaves 4.25 ns beyond the chain.
+The chain is 1 T\ :sub:`c` + 2 T\ :sub:`m`, 5.25 ns.
+The minimum length of ``rst_n`` is 24 ns, which leaves 18.75 ns beyond the chain, for the DMA engines and for the AXI slave's discard of outstanding reads, which must also end before ``rst_n`` rises (integration notes).
 
-.. list-table:: ``msg_rst_n`` alone, from its assertion
-   :header-rows: 1
-
-   * - Step
-     - Latest (ns)
-   * - ``message_fifo_open`` falls at once, ``message_fifo_open_q`` at the next edge, 1 period of 2.0 ns
-     - 2.0
-   * - ``u_fifo_core_sync`` closes the ``clk`` side, 3 periods of 1.25 ns
-     - 5.75
-   * - ``clk`` side pointers reset, 1 period
-     - 7.0
-   * - ``u_fifo_message_sync``, 3 periods of 2.0 ns
-     - 11.75
-   * - ``msg_clk`` side pointers reset, 1 period
-     - 13.75
-
-The minimum length of ``msg_rst_n`` is 16 ns (8 ``msg_clk`` periods), which leaves 2.25 ns beyond the chain.
-When both resets are low together, the chain is that of ``msg_rst_n`` from the earlier assertion, and both minimum lengths still apply.
-The AXI slave's discard of outstanding reads must also end before ``rst_n`` rises, and the integration notes state it.
+When both resets are low together, ``rst_n`` resets the handshake and both sides directly, so everything is reset 5.25 ns after the assertion of ``rst_n``, or at the end of the chain of ``msg_rst_n`` when that comes first.
+Both minimum lengths still apply.
+A clock slower than its ``func`` frequency lengthens each chain by the count of its periods above; the minimum lengths then grow in the same proportion.
 
 Start state
 ^^^^^^^^^^^
 
-``rst_n`` alone resets every control register of both domains: the ``msg_clk`` side of the FIFOs and ``ats_cpl_valid`` follow through ``message_core_rst_n``.
+``rst_n`` alone resets every control register of both domains: the ``msg_clk`` side of the FIFOs, the handshake and the completion register follow through ``message_core_rst_n``.
 So a reset of ``rst_n`` at its minimum length brings the block to its reset state from any start state.
+The outputs that ``core_rst_n`` and ``message_core_rst_n`` gate (``ats_inv_ready``, ``ats_cpl_valid``, ``ats_core_reset``, ``m_axi_arvalid``, ``m_axi_rready``) take their reset values at the assertion, with no clock edge, because the reset synchronizers' flops reset asynchronously.
+At power-up both clocks must run for the minimum length of ``rst_n`` before it rises.
 The SRAM contents, the FIFO words, the pass-through bus and the data registers that a valid bit qualifies are not reset.
+These are the registers behind the payload outputs that the interface lists as unknown after reset.
 ``msg_rst_n`` alone resets the ``msg_clk`` domain and both FIFOs, but not the ``clk`` domain.
+The run ``make reset-random`` starts the RTL from random register values and checks these outputs from the assertion on (case ``reset_power_up_random``).
 
 Scan
 ----
@@ -1135,7 +1183,7 @@ Its runs are named by their plusargs.
    * - ``test=config``
      - every register, undefined indices, writes to read-only registers, write data with VA[47] set
    * - ``test=reset``
-     - both resets together at their minimum lengths, in mid-traffic, with AXI reads outstanding, and an access in the first cycle after reset; then five cases with ``msg_rst_n`` driven apart from ``rst_n``: ``core_traffic`` (``rst_n`` alone in mid-traffic with walks outstanding and invalidations accepted; T1, T5), ``message_traffic`` (``msg_rst_n`` alone in mid-traffic; T6, T9), ``first_access`` (a DMA request and an invalidation in the first cycle after each reset; T8), ``minimum`` (24 ns and 16 ns, alone, together, in both orders, and each asserted in ``clk`` cycles 0 to 5 of the other's release; T3, T4), ``crossing`` (each reset alone swept over the first 12 ns after an invalidation is accepted and the last 12 ns before its completion; T7). The start from an unknown state is the four-state reset check's (``make check-reset-x``), not this run's
+     - both resets together at their minimum lengths, in mid-traffic, with AXI reads outstanding, and an access in the first cycle after reset; then five cases with ``msg_rst_n`` driven apart from ``rst_n``: ``core_traffic`` (``rst_n`` alone in mid-traffic with walks outstanding and invalidations accepted; T1, T5), ``message_traffic`` (``msg_rst_n`` alone in mid-traffic; T6, T9), ``first_access`` (a DMA request and an invalidation in the first cycle after each reset; T8), ``minimum`` (24 ns and 26 ns, alone, together, in both orders, and each asserted in ``clk`` cycles 0 to 5 of the other's release; T3, T4, F16), ``crossing`` (each reset alone swept over the first 12 ns after an invalidation is accepted and the last 12 ns before its completion; T7); then seven cases of findings F1 to F15: ``reset_reassert_release`` (each reset again in each 2 ns of the first 16 ns after a reopening; F1, F3), ``reset_short_pulse`` (resets of 2.5 to 12.5 ns, a short ``msg_rst_n`` just after a reopening, ``msg_clk`` held during ``msg_rst_n``; F2), ``reset_message_cpl_edge`` (completions held with ``ats_cpl_ready`` low at each reset, and ``CNT_INVALIDATIONS``; F4, F12, F15), ``reset_core_inv_window`` (invalidations offered without pause at ``rst_n``, resent on ``ats_core_reset``; F5, F6), ``reset_core_axi_edge`` (a read address held at ``rst_n``; F8), ``reset_assert_phase`` (``rst_n`` at five phases of the ``clk`` period; F9), ``reset_message_head_word`` (invalidations waiting at ``msg_rst_n``; F7, F11). The start from an unknown state is the four-state reset check's (``make check-reset-x``), and the start from random register values is ``make reset-random`` (F13), not this run's
    * - ``test=retry``
      - a faulting page retried without pause, then mapped
    * - ``test=random``
@@ -1150,8 +1198,8 @@ Review findings
 Each finding of the design review is settled in this plan and held by a run.
 A finding stays open until that run shows it.
 Findings L1 to L6 were turned up later by the runs themselves.
-Findings T1 to T9 come from working the reset cases through the split resets; ``test=reset`` shows them in its five reset cases. Findings F1 to F18 of an independent review of the reset rules are listed in the design review and are open.
-The bench states are from the twelve top runs in Verilator on the RTL of commit 574f60c; the layout states from the runs named in the README.
+Findings T1 to T9 come from working the reset cases through the split resets; ``test=reset`` shows them in its five reset cases. Findings F1 to F18 come from an independent review of the reset rules; the design review gives each one's fix and the run that shows it, and the table below their state.
+The bench states are from the twelve top runs in Verilator on the RTL of commit 574f60c, those of T1 to T9 and F1 to F18 from sign-off's bench check on the RTL of commit adc8271; the layout states from the runs named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -1246,16 +1294,16 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
      - open: listed in ``signoff/pending``
    * - T1 completion waiting at ``rst_n`` alone
      - Resets, interface section Clocks and resets
-     - ``test=reset``, case ``core_traffic``
-     - shown for invalidations waiting and in progress; a completion waiting on ``ats_cpl_*`` at the assertion is not driven
+     - ``test=reset``, cases ``core_traffic`` and ``reset_message_cpl_edge``
+     - shown: a completion on offer is dropped at the assertion (F4), also one held on ``ats_cpl_*`` with ``ats_cpl_ready`` low
    * - T2 ``msg_clk`` stopped during ``msg_rst_n``
-     - Resets, integration notes
-     - none: integration requirement
-     - open: requirement stated, no run can show it
+     - FIFO resets, integration notes
+     - ``test=reset``, case ``reset_short_pulse``
+     - shown: the handshake holds while ``msg_clk`` stops and the FIFOs empty once it runs (F2)
    * - T3 reset runs shorter than the minimum
      - Minimum lengths
      - ``test=reset``, case ``minimum``; ``make check-reset-x``
-     - shown: 24 ns and 16 ns in every reset run, and the four-state check from each reset
+     - shown: 24 ns and 26 ns in every reset run, and the four-state check from each reset
    * - T4 a reset during the other domain's release
      - Resets
      - ``test=reset``, case ``minimum``
@@ -1267,7 +1315,7 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
    * - T6 outcome of queued and running invalidations at ``msg_rst_n``
      - Invalidation controller (resets)
      - ``test=reset``, case ``message_traffic``
-     - shown; ``CNT_INVALIDATIONS`` after a dropped completion is not checked
+     - shown; ``CNT_INVALIDATIONS`` after dropped completions is checked in case ``reset_message_cpl_edge`` (F12)
    * - T7 reset in each cycle of a crossing
      - FIFO resets
      - ``test=reset``, case ``crossing``
@@ -1280,3 +1328,75 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
      - Resets
      - ``test=reset``, case ``message_traffic``
      - shown
+   * - F1 reset soon after a release resets a pointer the other side samples
+     - FIFO resets
+     - ``test=reset``, case ``reset_reassert_release``, RTL assertion on pointer resets
+     - shown: passes; the assertion fails on the RTL of 2f0c353
+   * - F2 short reset or stopped ``msg_clk`` leaves pointers unreset
+     - FIFO resets
+     - ``test=reset``, case ``reset_short_pulse``
+     - shown: passes; 37 stale completions on 2f0c353
+   * - F3 minimum length leaves out the pin bound and a stage
+     - Minimum lengths
+     - ``test=reset``, case ``reset_minimum_late``
+     - shown: 26 ns from the worst start meets the release table
+   * - F4 completion sent after ``msg_rst_n``
+     - FIFO resets
+     - ``test=reset``, case ``reset_message_cpl_edge``
+     - shown: passes; fails on 2f0c353
+   * - F5 invalidations accepted after ``rst_n``
+     - Resets
+     - ``test=reset``, case ``reset_core_inv_window``
+     - shown: passes; fails on 2f0c353
+   * - F6 no port tells the controller of ``rst_n``
+     - Invalidation controller (resets), interface
+     - ``test=reset``, case ``reset_core_inv_window`` (``ats_core_reset``)
+     - shown: passes
+   * - F7 PCIe events not mapped to the resets
+     - interface section Clocks and resets
+     - ``test=reset``, case ``reset_message_head_word``
+     - shown
+   * - F8 read address transferred after ``rst_n``
+     - Slices
+     - ``test=reset``, case ``reset_core_axi_edge``
+     - shown: passes; fails on 2f0c353
+   * - F9 asynchronous assertion into synchronous resets
+     - Resets
+     - ``test=reset``, case ``reset_assert_phase``
+     - shown; sign-off's crossing check does not judge reset-domain crossings
+   * - F10 edge n+1 unreachable without delays
+     - interface section Clocks and resets
+     - none
+     - stated: no simulation without delays shows it
+   * - F11 head word runs at ``msg_rst_n``
+     - Invalidation controller (resets), interface
+     - ``test=reset``, case ``reset_message_head_word``
+     - shown
+   * - F12 ``CNT_INVALIDATIONS`` wording
+     - Invalidation controller (resets), interface
+     - ``test=reset``, case ``reset_message_cpl_edge``
+     - shown: two dropped completions counted
+   * - F13 outputs from a random start
+     - Start state
+     - ``make reset-random``
+     - shown: 8 of 8 runs pass; 3 of 4 draws fail on 2f0c353
+   * - F14 unset registers and unknown payload outputs
+     - Start state, interface
+     - ``make check-reset-x``
+     - shown for the 57 control outputs; payload outputs listed, not checked
+   * - F15 valid-hold and one-response rules at a reset
+     - interface
+     - ``test=reset``, case ``reset_message_cpl_edge``
+     - shown
+   * - F16 both resets together
+     - Minimum lengths, interface
+     - ``test=reset``, case ``minimum``
+     - shown
+   * - F17 first invalidation after a reset
+     - FIFO resets, interface
+     - ``test=reset``, case ``first_access``
+     - shown for the transfer edge; the latency to the controller is derived
+   * - F18 fan-out of ``local_rst_n``
+     - Slices
+     - ``test=reset``, case ``first_access``; sign-off's slack check
+     - open: the routed timing of this RTL is not rerun
