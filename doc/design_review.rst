@@ -168,7 +168,7 @@ Proposed tests are named as the reviewer named them; each is a case of ``test=re
    * - F2
      - A reset shorter than its minimum, or a ``msg_clk`` that stops during a reset, leaves the ``msg_clk`` pointers unreset, and stale words go out as completions with old ``itag`` values. The specification says only that the sides can fall out of step.
      - error
-     - fixed in RTL (adc8271): ``rst_n`` reaches ``msg_clk`` through a reset synchronizer, ``msg_rst_n`` is held by the handshake and by ``message_fifo_close``, so an assertion of any length empties both sides. A stopped clock delays the handshake only, and the minimum length counts while both clocks run (supersedes T2). Shown by case ``reset_short_pulse``: 2.5, 6.5 and 12.5 ns of each reset, a 2.5 ns ``msg_rst_n`` in each 2 ns of the first 8 ns after a reopening, ``msg_clk`` held 40 ns during ``msg_rst_n``, and ``msg_rst_n`` released while ``msg_clk`` is held. On 2f0c353 the case fails with 37 stale completions (21 with no invalidation outstanding, 16 with another ``itag``), and the RTL's pointer assertions fail 6 times
+     - fixed in RTL (adc8271): ``rst_n`` reaches ``msg_clk`` through a reset synchronizer, ``msg_rst_n`` is held by the handshake and by ``message_fifo_close``, so an assertion of any length empties both sides. A stopped ``msg_clk`` delays the handshake only, and the minimum length counts while both clocks run (supersedes T2). Shown by case ``reset_short_pulse``: 2.5, 6.5 and 12.5 ns of each reset, a 2.5 ns ``msg_rst_n`` in each 2 ns of the first 8 ns after a reopening, ``msg_clk`` held 40 ns during ``msg_rst_n``, and ``msg_rst_n`` released while ``msg_clk`` is held. On 2f0c353 the case fails with 37 stale completions (21 with no invalidation outstanding, 16 with another ``itag``), and the RTL's pointer assertions fail 6 times
      - ``reset_short_pulse``
    * - F3
      - The ``msg_rst_n`` minimum leaves out the 2.0 ns bound from the pin to its synchronizer and one period of ``message_fifo_open_q``; corrected, the chain is 17.75 ns against the stated 16 ns. Lengths in ns also fail for a spread-spectrum ``msg_clk``.

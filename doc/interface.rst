@@ -52,11 +52,12 @@ A function-level reset of the function that owns the cache must assert ``rst_n``
 ``msg_rst_n`` alone is a reset of the PCIe controller's message logic that keeps the translations, and is never the only reset of a function-level reset.
 
 Both inputs assert asynchronously, and the block releases each one on edges of the clocks it reaches.
-Each assertion is caught by reset synchronizers, however short it is, and empties both FIFOs on both sides.
-No word written before the assertion is delivered after it, even after a reset shorter than its minimum or one during which a clock stops.
+Each assertion is caught by reset synchronizers, however short it is.
+With both clocks running, a reset of any length empties both FIFOs on both sides, and no invalidation accepted before the assertion gets a completion after it.
+After a reset shorter than its minimum the ports follow the tables below at the assertion, but ``ats_inv_ready`` can rise later than the tables give.
+When ``msg_clk`` stops while ``msg_rst_n`` is low, the FIFOs empty once it runs again.
 Each reset must be low for its minimum length while both clocks run at their ``func`` frequencies.
 A clock may stop while a reset is low, and the minimum length then counts from the time it runs again.
-After a shorter reset the ports follow the tables below at the assertion, but ``ats_inv_ready`` can rise later than the tables give.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
