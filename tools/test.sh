@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # The project's test command (make test), which CI runs.
 # Scope: the reference model, the function groups of sign-off at both levels,
-# the four-state reset check, each level through placement with its early
-# sign-off, the floorplan and scan-target check, and the equivalence of the
+# the four-state reset check and its random-start run, each level through
+# placement with its early sign-off, the floorplan and scan-target check, and the equivalence of the
 # netlists that placement reads and writes. The builds to GDS, the checks of
 # the final layouts and the checks' bad inputs belong to make signoff.
 #
@@ -77,6 +77,9 @@ step_in_background slice-function signoff run signoff/atc_slice.toml \
 
 # Four-state reset check of the RTL
 step reset-x make check-reset-x
+
+# The same bench from random register values
+step reset-random make reset-random
 
 # Slice through placement: floorplan and scan targets, equivalence of the
 # placed netlist, early sign-off of the placed DEF
