@@ -248,5 +248,5 @@ Proposed tests are named as the reviewer named them; each is a case of ``test=re
    * - F18
      - One ``local_rst_n`` flop drives both the DMA port gates and the reset of every slice register within one ``clk`` period; no duplicate, buffer tree or budget is stated.
      - gap
-     - fixed in the specification (Slices): the layout's repair builds the tree of ``local_rst_n``, no copy is made, and both paths have one ``clk`` period less setup, timed by sign-off's slack check at both corners. Case ``first_access`` (``reset_slice_release_edge``) checks ``req_ready`` at ``clk`` edge 4. The routed timing of this RTL is not rerun
+     - open until the routed timing is rerun; the text is fixed in the specification (Slices): the layout's repair builds the tree of ``local_rst_n``, no copy is made, and both paths have one ``clk`` period less setup, timed by sign-off's slack check at both corners. Case ``first_access`` (``reset_slice_release_edge``) checks ``req_ready`` at ``clk`` edge 4. The routed timing of this RTL has not been run
      - ``reset_slice_release_edge``
