@@ -33,9 +33,10 @@ Clocks
      - asynchronous to ``clk``
 
 Periods and uncertainties are those of the block's constraints (``constraints/atc_top.sdc``).
-Both clocks must run at their ``func`` frequencies whenever either reset is low and whenever a port is in use (interface, section Clocks and resets).
-``msg_clk`` must not stop while ``msg_rst_n`` is low.
-``msg_clk`` times only the ``ats_inv_*`` and ``ats_cpl_*`` ports; ``clk`` times every other port.
+Both clocks must run at their ``func`` frequencies whenever a port is in use.
+A reset counts toward its minimum length only while both clocks run, because the block empties the FIFOs between the clocks with edges of both.
+A clock may stop while a reset is low; the FIFOs then empty once it runs again.
+``msg_clk`` times only the ``ats_inv_*`` and ``ats_cpl_*`` ports and ``ats_core_reset``; ``clk`` times every other port.
 The block has no divided or generated clock at its ports.
 Each clock port is timed with a ``BUFx4_ASAP7_75t_R`` driving it.
 
@@ -75,21 +76,27 @@ The block has one reset for each clock domain, both active low, both with asynch
    * - ``msg_rst_n``
      - west
      - ``msg_clk``: the ATS ports
+     - 26 ns
      - the PCIe controller
 
-The minimum low time of each reset is given in the interface, section Clocks and resets, table Minimum reset lengths.
-The specification, section Resets, subsection Minimum lengths, derives both.
-These notes do not repeat the figures, because the reset rules are under review (design review, findings F1 to F18).
-Each assertion must last its own minimum length with both clocks running.
-The resets may be asserted alone or together, at any time.
-At power-up ``rst_n`` must be asserted, because ``msg_rst_n`` alone does not reset the ``clk`` domain.
-During ``shift`` both resets are held high.
-The behaviour of each port at each reset is given in the interface, subsections Ports at a reset of ``rst_n``, Ports at a reset of ``msg_rst_n`` and Both resets together.
+The assertion of either reset may be asynchronous to both clocks, and the block synchronizes each release to its own clock.
+Either reset alone also empties both FIFOs between the clocks.
+The resets may be asserted alone or together, at any time, and each assertion must last its own minimum length with both clocks running.
+At power-up ``rst_n`` must be asserted for its minimum length after both clocks run, because ``msg_rst_n`` alone does not reset the ``clk`` domain.
+A conventional reset of the PCIe link resets the chip and asserts both resets.
+A function-level reset of the function that owns the cache must assert ``rst_n``, because no cached translation may survive it.
+During ``shift`` both must be held high.
+The behaviour of the ports at each reset is given in the interface, section Clocks and resets, and the specification, section Resets, derives the minimum lengths.
 
 The DMA engines and the AXI slave must be reset with ``rst_n``.
 A request without a response at the assertion of ``rst_n`` gets none.
 The PCIe controller is reset by ``msg_rst_n`` and not by ``rst_n``.
-It must send again each invalidation whose completion it has not received at a reset of either domain, once ``ats_inv_ready`` is high (interface, same subsections).
+At a reset of either domain the block drops every invalidation whose completion has not been transferred on ``ats_cpl_*``, and sends no completion for it afterwards.
+``ats_cpl_valid`` and ``ats_inv_ready`` fall at the assertion, asynchronously to ``msg_clk``, and a transfer that the controller saw at that edge counts as dropped.
+``ats_core_reset`` is high from the assertion of ``rst_n`` until ``msg_clk`` edge 2 after it rises.
+When the controller sees it high, it must send each invalidation without a completion again after ``ats_inv_ready`` rises, or complete it itself, since the cache is empty.
+After ``msg_rst_n`` the controller is reset itself, and must send again each invalidation that it still needs.
+A reset of ``msg_rst_n`` alone keeps every cached translation, and a reset of ``rst_n`` drops them all.
 
 Each reset input is bounded, not timed to a clock edge: ``rst_n`` reaches its synchronizers within one ``clk`` period, ``msg_rst_n`` within one ``msg_clk`` period, and neither has a hold check (``constraints/atc_top.sdc``, section Asynchronous resets).
 
@@ -100,15 +107,12 @@ The block only reads, with single 8-byte beats (``arlen`` = 0, ``arsize`` = 3, `
 At most eight reads are outstanding, one for each ``arid`` (3 bits).
 Beats of different IDs may return in any order.
 
-The AXI slave's reset rule:
-
-* The AXI slave is reset with ``rst_n``, by the same reset or by one that covers it.
-* It discards every read that is outstanding on ``m_axi_*`` at the assertion of ``rst_n``, before ``rst_n`` rises.
-* It returns none of those beats after ``rst_n`` rises.
-
-The rule exists because the walker reuses the same ``arid`` values after reset and would take an old beat as the answer to a new read.
-``m_axi_rready`` and ``m_axi_arvalid`` at a reset follow the interface, subsection Ports at a reset of ``rst_n``.
-``msg_rst_n`` has no effect on the AXI port.
+The AXI slave must be reset with ``rst_n``, by the same reset or one that covers it.
+It must discard every read that is outstanding on ``m_axi_*`` when ``rst_n`` is asserted, and return none of their beats after ``rst_n`` rises.
+After reset the walker reuses the same ``arid`` values, and it would take an old beat as the answer to a new read.
+``m_axi_rready`` is low from the assertion of ``rst_n`` until the second rising edge of ``clk`` after it rises.
+``m_axi_arvalid`` falls at the assertion of ``rst_n`` without a transfer, together with the slave's own reset.
+``msg_rst_n`` has no effect on the AXI port, and walks continue through it.
 
 Port timing budgets
 -------------------
@@ -174,9 +178,9 @@ Positions run west to east on the north and south edges, south to north on the w
      - ``dma0_*`` to ``dma7_*``, 164 pins each, in slice order west to east (table below)
      - the eight DMA engines
    * - West
-     - 666
+     - 667
      - M6
-     - ``pt_in[575:0]`` at 2.192 to 128.016 um and 188.432 to 314.192 um; between them ``ats_inv_*`` (130.512 to 180.304 um), ``msg_clk`` (180.944 um), ``msg_rst_n`` (181.584 um) and ``ats_cpl_*`` (182.160 to 185.936 um)
+     - ``pt_in[575:0]`` in two halves; between them ``ats_inv_*``, ``msg_clk``, ``msg_rst_n``, ``ats_cpl_*`` and ``ats_core_reset``
      - the PCIe controller
    * - East
      - 789
