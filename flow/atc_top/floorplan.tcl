@@ -118,7 +118,7 @@ set middle_low [expr {$middle - $middle_half}]
 set middle_high [expr {$middle + $middle_half}]
 
 # ATS ports, the message clock and its reset, west edge on M6
-set ats_buses {ats_inv_valid ats_inv_ready ats_inv_addr ats_inv_s ats_inv_pasid ats_inv_global ats_inv_itag msg_clk msg_rst_n ats_cpl_valid ats_cpl_ready ats_cpl_itag}
+set ats_buses {ats_inv_valid ats_inv_ready ats_inv_addr ats_inv_s ats_inv_pasid ats_inv_global ats_inv_itag msg_clk msg_rst_n ats_cpl_valid ats_cpl_ready ats_cpl_itag ats_core_reset}
 atc_spread_pins [atc_expand $block $ats_buses] west M6 $middle_low $middle_high
 
 # AXI read master, east edge on M6
@@ -231,7 +231,7 @@ lassign [dict get $geometry channels west] west_x1 - west_x2 -
 atc_region west [list [list $west_x1 $middle_low $west_x2 $middle_high]] \
   {u_inv_fifo.write_ u_inv_fifo.words u_inv_fifo.u_read_gray_sync. u_cpl_fifo.read_ \
   u_cpl_fifo.u_write_gray_sync. u_message_reset_sync. u_core_reset_message_sync. u_fifo_message_sync. \
-  message_fifo_open_q ats_cpl_}
+  message_fifo_request message_fifo_close completion_held ats_cpl_}
 
 # AXI interface flops in the east margin beside the AXI ports
 lassign [dict get $geometry channels east] east_x1 - east_x2 -
