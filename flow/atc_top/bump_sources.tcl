@@ -10,7 +10,7 @@ set half [expr {$::atc_bump_size / 2}]
 # Points along a strap, 4 um apart within the bump
 set along {-6.0 -2.0 2.0 6.0}
 
-# M9 straps of each net as {x_centre y1 y2} in um
+# M9 straps of each net as {x_centre y1 y2 width} in um
 set straps [dict create]
 foreach net {VDD VSS} {
   dict set straps $net {}
@@ -20,12 +20,13 @@ foreach net {VDD VSS} {
         continue
       }
       dict lappend straps $net [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
-        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+        [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}] \
+        [expr {([$box xMax] - [$box xMin]) / double($dbu)}]]
     }
   }
 }
 
-# Points under each bump
+# Points under each bump, on the straps that lie wholly under its pad
 set points [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
 foreach column [atc_bump_columns $geometry] {
@@ -33,8 +34,8 @@ foreach column [atc_bump_columns $geometry] {
   foreach centre_y [atc_bump_rows $geometry] {
     set found 0
     foreach strap [dict get $straps $net] {
-      lassign $strap x y1 y2
-      if {abs($x - $centre_x) > $half} {
+      lassign $strap x y1 y2 width
+      if {abs($x - $centre_x) + $width / 2 > $half + 1e-6} {
         continue
       }
       foreach offset $along {

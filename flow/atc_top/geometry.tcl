@@ -102,6 +102,10 @@ proc atc_bump_rows {geometry} {
   return $rows
 }
 
-# M9 straps under each bump column: centres relative to the column's centre, um
-set ::atc_m9_width 1.6
-set ::atc_m9_offsets {-6.0 -2.0 2.0 6.0}
+# M9 straps of each bump column: centres relative to the column's centre, um.
+# M9 is at most 2 um wide (kit rule M9.W.5), and the grid generator keeps 2 um
+# straps 2.5 um apart but drops every other one at 2 um, so each column takes
+# five 2 um straps at a 4.5 um pitch, 20 um in all, which leaves 5 um to the
+# next column. The bump feeds the three straps that lie wholly under its pad.
+set ::atc_m9_width 2.0
+set ::atc_m9_offsets {-9.0 -4.5 0.0 4.5 9.0}

@@ -19,14 +19,15 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset
 # M8 across the die; every channel of 11 um or more holds a strap of each rail
 add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -starts_with POWER
 
-# M9 under the bump columns, four straps of one rail under each
+# M9 along the bump columns, five straps of one rail in each
 # The columns of each rail repeat at the bump pitch, so the first column of each sets the straps.
 foreach net {VDD VSS} {
   set centre [lindex [lsearch -index 0 -inline [atc_bump_columns $geometry] $net] 1]
+  # The stripe's offset places its centre line
   foreach offset $::atc_m9_offsets {
-    set left [expr {$centre + $offset - $::atc_m9_width / 2}]
+    set strap_centre [expr {$centre + $offset}]
     add_pdn_stripe -grid top -layer M9 -width $::atc_m9_width -pitch $::atc_bump_pitch \
-      -offset [expr {fmod($left, $::atc_bump_pitch)}] -nets $net
+      -offset [expr {fmod($strap_centre, $::atc_bump_pitch)}] -nets $net
   }
 }
 
@@ -37,6 +38,8 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: M8 down to their M5 straps through M6/M7 stacks
+# Slices: M8 down to their M5 straps through M6/M7 stacks. Each has 12 cut
+# rows, twice the channels' 6, since each slice draws its whole current
+# through them; 12 rows fill half the M8 strap's 2 um.
 define_pdn_grid -name slices -macro -cells atc_slice -voltage_domains CORE -halo 0
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 12
