@@ -31,7 +31,7 @@ set points [dict create VDD {} VSS {}]
 set bumps [dict create VDD 0 VSS 0]
 foreach column [atc_bump_columns $geometry] {
   lassign $column net centre_x
-  foreach centre_y [atc_bump_rows $geometry] {
+  foreach centre_y [atc_bump_rows $geometry $net] {
     set found 0
     foreach strap [dict get $straps $net] {
       lassign $strap x y1 y2 width

@@ -73,9 +73,10 @@ proc atc_geometry {} {
     slices $slices channels $channels]
 }
 
-# Supply bumps: 16 um pads on M9 in columns 25 um apart that alternate VDD and
-# VSS, so each rail's bumps stand 50 um apart both ways. Each column has its own
-# rail's M9 straps under its pads, and no other.
+# Supply bumps: 16 um pads on M9 on a 25 um grid, VDD where the column and
+# row numbers are both even and VSS where both are odd, so each rail's bumps
+# stand 50 um apart both ways and the VSS grid is offset by 25 um in x and y
+# from the VDD grid. Each column has its own rail's M9 straps, and no other.
 set ::atc_bump_size 16.0
 set ::atc_bump_pitch 50.0
 
@@ -91,13 +92,16 @@ proc atc_bump_columns {geometry} {
   return $columns
 }
 
-proc atc_bump_rows {geometry} {
+# Bump rows of one rail: the even rows of the 25 um grid for VDD, the odd ones for VSS
+proc atc_bump_rows {geometry net} {
+  set half_pitch [expr {$::atc_bump_pitch / 2}]
   set height [dict get $geometry die_height]
-  set count [expr {int(floor(($height - $::atc_bump_size) / $::atc_bump_pitch)) + 1}]
-  set first [expr {($height - ($count - 1) * $::atc_bump_pitch) / 2}]
+  set count [expr {int(floor(($height - $::atc_bump_size) / $half_pitch)) + 1}]
+  set first [expr {($height - ($count - 1) * $half_pitch) / 2}]
+  set parity [expr {$net eq "VDD" ? 0 : 1}]
   set rows {}
-  for {set j 0} {$j < $count} {incr j} {
-    lappend rows [expr {$first + $j * $::atc_bump_pitch}]
+  for {set j $parity} {$j < $count} {incr j 2} {
+    lappend rows [expr {$first + $j * $half_pitch}]
   }
   return $rows
 }
