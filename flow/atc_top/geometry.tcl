@@ -73,9 +73,10 @@ proc atc_geometry {} {
     slices $slices channels $channels]
 }
 
-# Supply bumps: 16 um pads on M9 in columns 25 um apart that alternate VDD and
-# VSS, so each rail's bumps stand 50 um apart both ways. Each column has its own
-# rail's M9 straps under its pads, and no other.
+# Supply bumps: 16 um pads on M9 on a 25 um grid, VDD where the column and
+# row numbers are both even and VSS where both are odd, so each rail's bumps
+# stand 50 um apart both ways and the VSS grid is offset by 25 um in x and y
+# from the VDD grid. Each column has its own rail's M9 straps, and no other.
 set ::atc_bump_size 16.0
 set ::atc_bump_pitch 50.0
 
@@ -91,17 +92,24 @@ proc atc_bump_columns {geometry} {
   return $columns
 }
 
-proc atc_bump_rows {geometry} {
+# Bump rows of one rail: the even rows of the 25 um grid for VDD, the odd ones for VSS
+proc atc_bump_rows {geometry net} {
+  set half_pitch [expr {$::atc_bump_pitch / 2}]
   set height [dict get $geometry die_height]
-  set count [expr {int(floor(($height - $::atc_bump_size) / $::atc_bump_pitch)) + 1}]
-  set first [expr {($height - ($count - 1) * $::atc_bump_pitch) / 2}]
+  set count [expr {int(floor(($height - $::atc_bump_size) / $half_pitch)) + 1}]
+  set first [expr {($height - ($count - 1) * $half_pitch) / 2}]
+  set parity [expr {$net eq "VDD" ? 0 : 1}]
   set rows {}
-  for {set j 0} {$j < $count} {incr j} {
-    lappend rows [expr {$first + $j * $::atc_bump_pitch}]
+  for {set j $parity} {$j < $count} {incr j 2} {
+    lappend rows [expr {$first + $j * $half_pitch}]
   }
   return $rows
 }
 
-# M9 straps under each bump column: centres relative to the column's centre, um
-set ::atc_m9_width 1.6
-set ::atc_m9_offsets {-6.0 -2.0 2.0 6.0}
+# M9 straps of each bump column: centres relative to the column's centre, um.
+# M9 is at most 2 um wide (kit rule M9.W.5), and the grid generator keeps 2 um
+# straps 2.5 um apart but drops every other one at 2 um, so each column takes
+# five 2 um straps at a 4.5 um pitch, 20 um in all, which leaves 5 um to the
+# next column. The bump feeds the three straps that lie wholly under its pad.
+set ::atc_m9_width 2.0
+set ::atc_m9_offsets {-9.0 -4.5 0.0 4.5 9.0}
