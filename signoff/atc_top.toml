@@ -103,7 +103,8 @@ workload = "test=workload"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cpl_fifo.read_gray", "u_cpl_fifo.write_gray", "u_inv_fifo.read_gray", "u_inv_fifo.write_gray"]
-reason = "Gray-coded pointers of the two asynchronous FIFOs, each bit through a two-flop synchronizer into the other clock"
+gated_by = ["u_fifo_core_sync.sync_out", "message_fifo_request", "u_fifo_message_sync.sync_out"]
+reason = "Gray-coded pointers of the two asynchronous FIFOs, each bit through a two-flop synchronizer into the other clock; each side's synchronizers clear with that side's pointers, on the clk side at the handshake's synchronized request (u_fifo_core_sync.sync_out), on the msg_clk side while neither the request nor its acknowledge is high (specification, section Resets)"
 
 [[crossing]]
 scheme = "reset"

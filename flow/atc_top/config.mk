@@ -46,6 +46,13 @@ export MIN_CLK_ROUTING_LAYER = M5
 # Supply layers' resistance for the flow's drop analysis
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/supply_rc.tcl
 
+# Design-rule repair
+# Every repair_design of the flow and of the ECO stage aims 15% below the
+# slew limit. The estimates read the long top nets' slews lower than
+# extraction: on the layout of commit b66bdf7 the ECO left u_slice2/mreq_vpn[30]
+# at 218.9 ps and mreq_vpn[29] at 202.0 ps against 200 ps (sign-off electrical, SS).
+export SLEW_MARGIN = 15
+
 # Placement
 # The top's cells fill a few percent of the channels, so a high target
 # density keeps each unit together. Regions steer global placement only, and
