@@ -25,6 +25,9 @@
 #   fill_queue    top #101: u_slice1, rtl/atc_slice_miss_table.sv:276,
 #                 'queue_tail == INDEX_BITS'(entry)' stuck at 1 (place 15, the bit
 #                 drawn)
+#   parked_reset  slice #22: every slice, rtl/atc_slice_miss_table.sv:410,
+#                 local_rst_n inverted in 'parked_count[entry] <= '0' (entry 10,
+#                 the bit drawn): parked_count[10] keeps its value over a reset
 
 import pathlib
 import shutil
@@ -103,6 +106,18 @@ CASES = {
         ("atc_slice_miss_table.sv",
          "if (fill_write && queue_tail == INDEX_BITS'(entry)) begin",
          "if (fill_write && (queue_tail == INDEX_BITS'(entry) || (mutant_here && entry == 15))) begin"),
+    ],
+    # Drawn at the slice level, so in every slice: no mutant_here
+    "parked_reset": [
+        ("atc_slice_miss_table.sv",
+         "      for (int entry = 0; entry < ENTRIES; entry++) begin\n"
+         "        parked_count[entry] <= '0;\n"
+         "      end\n",
+         "      for (int entry = 0; entry < ENTRIES; entry++) begin\n"
+         "        if (entry != 10) begin\n"
+         "          parked_count[entry] <= '0;\n"
+         "        end\n"
+         "      end\n"),
     ],
 }
 
