@@ -7,9 +7,17 @@
 # the final layouts and the checks' bad inputs belong to make signoff.
 #
 # Each step prints PASS, FAIL or MISS with its time; logs go to
-# build/ci/NAME.log. The two function sign-offs run beside the layout steps,
-# since most of their time is single-threaded proofs. The exit status is 1
-# when any step failed.
+# build/ci/NAME.log. The exit status is 1 when any step failed.
+#
+# Schedule on CI's four cores. The top's mutants check is the longest step
+# (about 1,000 s): it starts first, with all cores but one (-j 3 on four). Every
+# other step runs at a lower priority (nice 10), so that it takes the cores
+# that the mutants check leaves idle in its single-threaded parts:
+#   lane 1  top-mutants
+#   lane 2  top-function (lock, design, bench, coverage), then slice-function
+#   lane 3  model-test, reset-x, then the layout steps in their order; the
+#           slice's early sign-off runs beside the slice views and the top's
+#           placement
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -64,47 +72,74 @@ step_in_background() {
   background_names="$background_names $name"
 }
 
-# Reference model
-step model-test make model-test
+# Lower priority for every step but the top's mutants check
+low="nice -n 10"
 
-# Function sign-off: lock, design files, bench, coverage and mutants of the
-# top. The slice is tested where it stands by the same bench, so its own run
-# leaves out bench, whose twelve runs the top's step already makes.
-step_in_background top-function signoff run signoff/atc_top.toml \
-  --only lock,design,bench,coverage,mutants --out build/ci/top_function
-step_in_background slice-function signoff run signoff/atc_slice.toml \
-  --only lock,design,coverage,mutants --out build/ci/slice_function
+# Lane 1: the top's mutants check, with all cores but one (three on CI's four)
+mutant_jobs=$(( $(nproc) - 1 ))
+if [ "$mutant_jobs" -lt 1 ]; then
+  mutant_jobs=1
+fi
+step_in_background top-mutants signoff run signoff/atc_top.toml \
+  --only mutants -j "$mutant_jobs" --out build/ci/top_mutants
 
-# Four-state reset check of the RTL
-step reset-x make check-reset-x
+# Lane 2: the top's other function checks, then the slice's. The slice is
+# tested where it stands by the top's bench, so its own run leaves out bench,
+# whose twelve runs the top's step already makes.
+function_lane() {
+  step top-function $low signoff run signoff/atc_top.toml \
+    --only lock,design,bench,coverage -j 1 --out build/ci/top_function
+  step slice-function $low signoff run signoff/atc_slice.toml \
+    --only lock,design,coverage,mutants -j 1 --out build/ci/slice_function
+}
+function_lane > build/ci/function-lane.out 2>&1 &
+background_pids="$background_pids $!"
+background_names="$background_names function-lane"
 
-# Slice through placement: floorplan and scan targets, equivalence of the
-# placed netlist, early sign-off of the placed DEF
-step slice-place make slice-place
-step slice-floorplan-targets make check-floorplan-slice
-step slice-eqcheck-place make eqcheck-slice-place
-step slice-early signoff run signoff/atc_slice.toml \
+# Lane 3: reference model and four-state reset check of the RTL
+step model-test $low make model-test
+step reset-x $low make check-reset-x
+
+# Slice through placement
+step slice-place $low make slice-place
+
+# The slice's checks of its placement: floorplan and scan targets and
+# equivalence of the placed netlist. Both are make targets, and so run before
+# the next make call, since two make calls at once would both rewrite the
+# stamps of the slice's stages.
+step slice-floorplan-targets $low make check-floorplan-slice
+step slice-eqcheck-place $low make eqcheck-slice-place
+
+# Early sign-off of the placed DEF, which reads the DEF alone, beside the
+# slice views and the top's placement
+step_in_background slice-early $low signoff run signoff/atc_slice.toml \
   --early build/flow_slice/atc_slice_3_place.def --out build/ci/slice_early
 
 # The top is placed on the slice's abstract and timing views, which are
 # written from the slice's final layout; the slice's later stages run here
 # for that alone
-step slice-views make slice-views
+step slice-views $low make slice-views
 
 # Top through placement: floorplan and scan targets, early sign-off of the
 # placed DEF, equivalence of the netlist that placement starts from
-step top-place make top-place
-step top-floorplan-targets make check-floorplan-top
-step top-early signoff run signoff/atc_top.toml \
+step top-place $low make top-place
+step top-floorplan-targets $low make check-floorplan-top
+step top-early $low signoff run signoff/atc_top.toml \
   --early build/flow_top/atc_top_place.def --out build/ci/top_early
-step top-eqcheck-synth make eqcheck-top-views
+step top-eqcheck-synth $low make eqcheck-top-views
 
-# Function sign-offs: wait for them and print their lines
+# Background lanes: wait for them and print their lines
 for pid in $background_pids; do
   wait "$pid"
 done
 for name in $background_names; do
   cat "build/ci/$name.out"
+done
+
+# Every step of the list has an outcome
+for name in model-test top-mutants top-function slice-function reset-x slice-place \
+  slice-floorplan-targets slice-eqcheck-place slice-early slice-views top-place \
+  top-floorplan-targets top-early top-eqcheck-synth; do
   if ! grep -q " $name\$" "$results"; then
     echo "FAIL $name: it ended without an outcome"
     echo "FAIL $name" >> "$results"
