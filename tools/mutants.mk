@@ -54,3 +54,44 @@ mutant-cases:
 # tools/mutant_copy.py also writes the copies of the two survivors that have no
 # bench case yet, free_race (slice #17) and retired (slice #19); they are not in
 # MUTANT_CASES, because no run fails on them.
+
+# Mutant proofs: the top's survivors in slices 4 and 7 (u_slice7.cfg_before_q
+# and u_slice4.r0_config stuck at 0) rest on four invariants of a slice that
+# the top straps to a number other than 0 and gives no configuration answer:
+# slice_zero only while R0 holds no request, cfg_busy, cfg_answer_pending and
+# cfg_rvalid_q always 0. Yosys's sat proves them by induction from a start of
+# zeros, with the slice's submodules and SRAMs cut out (their outputs free).
+#
+#   make mutant-proofs    passes when the invariants are proved for straps 4
+#                         and 7, and the same proof finds a counterexample
+#                         for strap 0 (the bad input: slice 0 takes
+#                         configuration accesses); a log with neither
+#                         outcome fails
+
+PROOF_OUT     = build/mutant-proofs
+PROOF_READ    = read_slang rtl/atc_pkg.sv $(PROOF_OUT)/stubs.sv $(PROOF_OUT)/atc_slice.sv
+PROOF_CUT     = delete t:atc_slice_response_queue t:atc_slice_miss_table t:atc_slice_set_state t:atc_sram
+PROOF_SAT     = sat -tempinduct -prove-asserts -set-init-zero -seq 1 -maxsteps 12 -verify
+
+# $(call proof_script,SLICE_ID)
+proof_script = $(PROOF_READ) $(PROOF_OUT)/proof_slice$(1).sv --top proof_slice$(1); \
+  hierarchy -top proof_slice$(1); proc; flatten; chformal -lower; $(PROOF_CUT); opt_clean; $(PROOF_SAT)
+
+.PHONY: mutant-proofs
+mutant-proofs:
+	rm -rf $(PROOF_OUT) && mkdir -p $(PROOF_OUT)
+	# Inputs: the slice without its assertions, black boxes, one wrapper a strap
+	python3 tools/mutant_proof.py rtl $(PROOF_OUT) 4 7 0
+	# Straps 4 and 7 must prove, strap 0 must fail
+	status=0; \
+	for id in 4 7 0; do \
+	  yosys -q -l $(PROOF_OUT)/proof_slice$$id.log -p "$(call proof_script,$$id)" > /dev/null 2>&1; \
+	  result=error; \
+	  if grep -q 'Induction step proven: SUCCESS' $(PROOF_OUT)/proof_slice$$id.log; then result=proved; fi; \
+	  if grep -q 'model found for base case: FAIL' $(PROOF_OUT)/proof_slice$$id.log; then result=failed; fi; \
+	  if [ $$id = 0 ]; then expected=failed; else expected=proved; fi; \
+	  if [ $$result != $$expected ]; then status=1; fi; \
+	  echo "strap $$id: invariants $$result (expected $$expected), $(PROOF_OUT)/proof_slice$$id.log"; \
+	  grep -m1 -E 'Induction step proven|model found for base case' $(PROOF_OUT)/proof_slice$$id.log; \
+	done; \
+	exit $$status
