@@ -16,7 +16,7 @@
 # fill_queue    top #101, u_slice1 fill-queue place 15 compare stuck 1 test=refill
 # pool_slot_15  slice #98, slot_before[15] stuck at 1                test=inval
 # cfg_before    slice #10, u_slice0 cfg_before_q next value inverted test=inval
-# parked_reset  slice #22, parked_count[10] keeps its value over reset test=pool
+# parked_reset  slice #22 (mutants run of 2f0c353), parked_count[10] kept over reset test=pool
 
 MUTANT_OUT      = build/mutant-cases
 MUTANT_VERILATE = verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module atc_top_tb
