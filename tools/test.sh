@@ -15,7 +15,7 @@
 # that the mutants check leaves idle in its single-threaded parts:
 #   lane 1  top-mutants
 #   lane 2  top-function (lock, design, bench, coverage), then slice-function
-#   lane 3  model-test, reset-x, then the layout steps in their order; the
+#   lane 3  model-test, reset-x, reset-random, then the layout steps in their order; the
 #           slice's early sign-off runs beside the slice views and the top's
 #           placement
 set -uo pipefail
@@ -140,7 +140,7 @@ for name in $background_names; do
 done
 
 # Every step of the list has an outcome
-for name in model-test top-mutants top-function slice-function reset-x slice-place \
+for name in model-test top-mutants top-function slice-function reset-x reset-random slice-place \
   slice-floorplan-targets slice-eqcheck-place slice-early slice-views top-place \
   top-floorplan-targets top-early top-eqcheck-synth; do
   if ! grep -q " $name\$" "$results"; then
