@@ -23,9 +23,11 @@ LAYOUT_STEPS = slice-place slice-final slice-eco slice-views slice-final-picture
 # whole sign-offs, which stay one after the other
 # (the checks and check-cases of tools/checks.mk, but the IR stand-in and its
 # case, which need the sign-off runs' power files)
-CHECK_STEPS = check-floorplan-slice check-floorplan-top check-vt check-reset-x check-scan-slice check-scan-top \
-              check-cases-slice check-cases-top check-cases-vt check-cases-reset-x check-cases-scan check-cases-flat \
-              review-cases eqcheck eqcheck-bad flat-timing cell-report clock-reports
+# (flat-timing comes before check-cases-flat, whose cut-report case reads its report)
+CHECK_STEPS = check-floorplan-slice check-floorplan-top check-vt check-reset-x reset-random check-scan-slice check-scan-top \
+              flat-timing check-cases-slice check-cases-top check-cases-vt check-cases-reset-x check-cases-reset-random \
+              check-cases-scan check-cases-flat review-cases mutant-cases mutant-proofs eqcheck eqcheck-bad \
+              cell-report clock-reports
 
 # Steps that read the sign-off runs' power files and reports
 AFTER_STEPS = check-ir check-cases-ir check-excerpts signoff-excerpts ir-rows
