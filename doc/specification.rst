@@ -1118,7 +1118,7 @@ The static IR drop limit is 2% per rail in total, shared between the levels beca
      - Grid
    * - Top
      - 1.5%
-     - M8/M9 mesh from the bumps to the via stacks on each slice's M5 straps
+     - M8/M9 mesh from the bumps to the via stacks on each slice's M5 straps: five 2 um M9 straps under each bump column, stacks of 6 cut rows
    * - Slice
      - 0.5%
      - M5 straps to the M1 rails

@@ -38,8 +38,9 @@ add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
-# Slices: M8 down to their M5 straps through M6/M7 stacks. Each has 12 cut
-# rows, twice the channels' 6, since each slice draws its whole current
-# through them; 12 rows fill half the M8 strap's 2 um.
+# Slices: M8 down to their M5 straps through M6/M7 stacks of 6 cut rows, as
+# in the channels. A stack of 12 rows lowered the stack's share of the drop,
+# but its M6 landing grew taller than the deck's largest M6 width (M6.W.2,
+# 0.64 um): 1,503 markers in the whole sign-off of commit 68a3c73.
 define_pdn_grid -name slices -macro -cells atc_slice -voltage_domains CORE -halo 0
-add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 12
+add_pdn_connect -grid slices -layers {M5 M8} -cut_pitch {0.34 0.08} -max_rows 6
