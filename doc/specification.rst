@@ -1251,7 +1251,7 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
    * - R11 one source point per bump
      - Power and IR drop
      - ``signoff`` ir at both levels, ``make check-ir`` for the sum per rail
-     - open: sources stand along the M9 straps under each pad; the top's drop reads over 2% (L6)
+     - open: sources stand along the M9 straps under each pad; sign-off's analysis of commit 57ffe86 reads 2.04% VDD and 1.55% VSS at the top, at the slices' centre nodes where it injects each slice's current ('tool:' row); the stand-in, with each slice's current where its cells draw, passes
    * - E1 installed entry with parked requests survives an invalidation
      - Invalidation in the slice
      - ``test=inval``

@@ -196,3 +196,14 @@ Not done
 * The figures are of a build at four threads. The lead's build at eight places the top differently.
 * M6 and M7 straps over the slices were not tried: they take M6 tracks where the pass-through runs, and what is left over the share is the centre load.
 * The stand-in's layer resistances are not those of sign-off's analysis, and were not changed.
+
+Stacks of 6 cut rows over the slices (commit 23c94ce)
+-----------------------------------------------------
+
+The whole sign-off of commit 68a3c73 failed drc on 1,503 markers of M6.W.2: a stack of 12 cut rows lands on M6 in a shape taller than the deck's largest M6 width, 0.64 um.
+The stacks over the slices are back to 6 cut rows, as in the channels; the M9 straps and the VSS bump offset stay.
+The whole sign-off of commit 57ffe86 (``runs/records/release.rst``, run 3) reads 14.3 mV VDD (2.04%) at ``u_slice3`` (236.85, 82.08) um and 10.9 mV VSS (1.55%) at ``u_slice0`` (82.434, 234.355) um, both at the centre nodes where sign-off injects a slice's current, against 10.50 mV.
+The pending row ``atc_top:ir`` covers both rails from commit 57ffe86.
+``ir_path.py`` on that run's files (same command as above, on ``build/signoff/atc_top/ir``) puts 5.93 mV of ``u_slice3``'s 14.26 mV VDD on the slice's own M5 strap between the centre node and the nearest stack, and 5.70 mV of ``u_slice0``'s 10.86 mV VSS.
+Without that segment, which exists only under sign-off's centre load, the paths read 8.3 mV VDD (1.19%) and 5.2 mV VSS (0.74%), within the share.
+The stacks (V5 to V7) carry 2.1 mV VDD and 3.7 mV VSS, against 0.3 and 0.7 mV with 12 rows.

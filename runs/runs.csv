@@ -24,3 +24,8 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-23 16:18,776e611,atc_top,placement,PARTIAL,-206.2,-11516.3,-4.4,n/a,n/a,not run,201721.0,4561.4,82.86,flow 3_5_place_dp in the SDC's flow mode; sign-off report.json (CI early run),runs/records/ci_scope.rst
 2026-12-23 18:55,d0f1c0e,atc_slice,sign-off,PASS,70.8,0.0,14.0,46,0,0,20015.4,4744.0,52.77,flow 6_report; sign-off report.json,runs/records/closure.rst
 2026-12-23 19:57,d0f1c0e,atc_top,sign-off,FAIL (ir drc),62.5,0.0,10.4,836,0,48,199004.1,5089.8,83.22,flow 6_report; sign-off report.json,runs/records/closure.rst
+2026-12-24 01:03,68a3c73,atc_slice,sign-off,PASS,79.4,0.0,12.0,not recorded,0,0,20015.4,4727.0,52.68,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-24 01:03,68a3c73,atc_top,sign-off,FAIL (drc M6.W.2; ir open),83.3,0.0,10.5,not recorded,0,1503,199004.1,5003.3,83.18,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-24 01:20,57ffe86,atc_top,sign-off (stopped),stopped: slice rebuilt under the run,not recorded,not recorded,not recorded,not recorded,not recorded,not run,199004.1,not recorded,not recorded,none,runs/records/release.rst
+2026-12-24 02:41,57ffe86,atc_slice,sign-off,PASS,79.4,0.0,12.0,not recorded,0,0,20015.4,4727.0,52.68,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-24 02:41,57ffe86,atc_top,sign-off,OPEN (ir),60.1,0.0,10.6,not recorded,0,0,199004.1,4955.7,83.16,flow 6_report; sign-off report.json,runs/records/release.rst
