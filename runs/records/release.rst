@@ -51,9 +51,13 @@ Log: ``release_7.log`` beside the build folder; own checks in ``build/logs/relea
 * The top's ECO stage took its own setup figure from +93.2 ps to +6.0 ps while adding 233 cells; sign-off reads +60.1 ps. The estimate against extraction is 491 of 500 within 10% at the top, 500 of 500 within 8% at the slice.
 * CI (``.ci/run``, fresh clone of 57ffe86, empty HOME, four pinned cores beside this run): 15 of 15 steps pass in 1,497 s.
 
+Hand-off
+--------
+
+``make handoff`` ran after run 3 in the same clone and build folder, at the same thread count (02:47 to 02:52 UTC, 4 minutes; ``handoff_7.log`` beside the build folder). Its manifest names commit 57ffe86 with the run's generated ``runs/`` files as uncommitted changes, lists 126 lines of views and read-backs, and every read-back and one-corner view session passes. ``make handoff-cases`` was not run on these layouts.
+
 Not run
 -------
 
 * ``signoff run --release`` at either level: the top's open row fails the release bars, and no time was left for a second whole run of each level.
-* ``make handoff`` on these layouts: it ran from an empty build folder on commit 19a31ab.
 * Release 1.0 is not tagged, since the design is not signed off.
