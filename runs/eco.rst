@@ -20,7 +20,8 @@ Steps
 #. Extraction with the platform's OpenRCX rules; the SPEF is read back once for each corner (``read_spef -corner slow``, ``-corner fast``). Slack and violations are counted at each corner.
 #. ``remove_fillers``, then ``global_route -start_incremental``.
 #. ``repair_design``: slew, capacitance and fanout.
-#. ``repair_timing``: setup and hold at both corners, with the route row of the stage margin table (setup 5 ps, hold 5 ps).
+#. ``repair_timing``: setup and hold at both corners. Hold uses the route row of the stage margin table (5 ps).
+   Setup aims at the worst setup slack of the routed layout before the ECO, less 1 ps, at most ``ECO_SETUP_KEEP`` (100 ps), and at no less than the route row's 5 ps; section Setup kept gives the reason.
 #. ``insert_buffer`` of one ``BUFx2_ASAP7_75t_R`` before each endpoint pin that still misses hold (slack under ``ECO_HOLD_LEFT``, 0 ps), where its setup slack is 30 ps or more. Ports are left to their budgets.
 #. ``detailed_placement`` with every unchanged cell ``LOCKED``; the cells go back to ``PLACED`` after it. Only if that fails does placement run again with all cells free.
 #. Cells added, removed, resized and moved are found by comparing the design before and after. Each net whose pins changed, or which reaches such a cell, loses its wires (``odb::dbWire_destroy``).

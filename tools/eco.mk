@@ -30,11 +30,14 @@ ECO_HOLD_SETUP_ROOM ?= 30
 # Hold slack (ps) under which an endpoint counts as missing after repair_timing;
 # 0 in the flow, higher only to exercise the insert_buffer step
 ECO_HOLD_LEFT       ?= 0
-ECO_SETTINGS        = $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(ECO_HOLD_LEFT)
+# Cap (ps) on the setup slack that setup repair aims at: the worst setup slack
+# of the routed layout before the ECO, less 1 ps, up to this figure
+ECO_SETUP_KEEP      ?= 100
+ECO_SETTINGS        = $(ECO_HOLD_CELL) $(ECO_HOLD_SETUP_ROOM) $(ECO_HOLD_LEFT) $(ECO_SETUP_KEEP)
 
 # Environment of the ECO session, beyond the flow's own
 eco_env = ECO_REPORT=$(abspath $(1)/eco_report.txt) \
-  ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) ECO_HOLD_LEFT=$(ECO_HOLD_LEFT) \
+  ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_SETUP_ROOM=$(ECO_HOLD_SETUP_ROOM) ECO_HOLD_LEFT=$(ECO_HOLD_LEFT) ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
   RUN_SCRIPT=$(abspath $(ECO_SCRIPT)) RUN_LOG_NAME_STEM=6_eco
 
 # ------------------------------------------------------------------------------
@@ -93,3 +96,26 @@ $(ECO_TOP_DIR)/eco.done: $(ECO_TOP_FLOW)/atc_top_final.def $(ECO_TOP_DIR)/inputs
 
 .PHONY: top-eco
 top-eco: $(ECO_TOP_DIR)/eco.done
+
+# ------------------------------------------------------------------------------
+# One path before and after the top's ECO, for a diagnosis
+#
+#   make top-eco-path ECO_PATH_PIN=u_slice1/fill_ppn[24]
+#
+# flow/common/path_compare.tcl reports the slow-corner setup path through the
+# pin on 6_1_fill.odb with the ECO's eco_before.spef, and on 6_final.odb with
+# 6_final.spef, each followed by the ten worst setup endpoints. Reports go to
+# build/flow_top/eco/path_before.txt and path_after.txt.
+
+ECO_PATH_PIN ?= u_slice1/fill_ppn[24]
+
+.PHONY: top-eco-path
+top-eco-path:
+	test -f $(ECO_TOP_DIR)/eco.done
+	PC_ODB=6_1_fill.odb PC_SDC=6_1_fill.sdc PC_SPEF=$(abspath $(ECO_TOP_FLOW)/objects/asap7/atc_top/base/eco_before.spef) \
+	  PC_THRU='$(ECO_PATH_PIN)' $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/path_compare.tcl) \
+	  RUN_LOG_NAME_STEM=path_before > $(ECO_TOP_DIR)/path_before.txt 2>&1
+	PC_ODB=6_final.odb PC_SDC=6_final.sdc PC_SPEF=$(abspath $(ECO_TOP_RES)/6_final.spef) \
+	  PC_THRU='$(ECO_PATH_PIN)' $(TOP_ORFS) run RUN_SCRIPT=$(abspath flow/common/path_compare.tcl) \
+	  RUN_LOG_NAME_STEM=path_after > $(ECO_TOP_DIR)/path_after.txt 2>&1
+	grep -h "slack (" $(ECO_TOP_DIR)/path_before.txt $(ECO_TOP_DIR)/path_after.txt

@@ -132,6 +132,29 @@ source [file join [file dirname [info script]] stage_margins.tcl]
 use_stage_margins route
 eco_note "margins: setup $::env(SETUP_SLACK_MARGIN) ps, hold $::env(HOLD_SLACK_MARGIN) ps (route row of the stage margin table)"
 
+# Setup kept: repair_design buffers and resizes without regard to timing, and
+# the routed layout's setup slack is not given back for it. Setup repair aims
+# at the worst setup slack that the routed layout had before the ECO, less
+# 1 ps, where that is above the route row's margin; only endpoints that the
+# ECO's own changes slowed fall below it. ECO_SETUP_KEEP caps the aim (ps).
+if { ![env_var_exists_and_non_empty ECO_SETUP_KEEP] } {
+  set ::env(ECO_SETUP_KEEP) 100
+}
+set setup_before "none"
+foreach corner $corners {
+  lassign [eco_slack $corner max] wns tns count
+  if { $wns != "none" && ($setup_before == "none" || $wns < $setup_before) } {
+    set setup_before $wns
+  }
+}
+if { $setup_before != "none" } {
+  set setup_aim [expr { min($setup_before - 1.0, $::env(ECO_SETUP_KEEP)) }]
+  if { $setup_aim > $::env(SETUP_SLACK_MARGIN) } {
+    set ::env(SETUP_SLACK_MARGIN) [format %.1f $setup_aim]
+  }
+}
+eco_note "setup repair aims at $::env(SETUP_SLACK_MARGIN) ps (worst setup before the ECO [expr { $setup_before == "none" ? "none" : [format %.1f $setup_before] }] ps, less 1 ps, at most $::env(ECO_SETUP_KEEP) ps)"
+
 remove_fillers
 global_route -start_incremental
 repair_design_helper
