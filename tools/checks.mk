@@ -10,6 +10,7 @@
 #   make -f tools/checks.mk check-scan-slice        scan flush of the routed slice netlist
 #   make -f tools/checks.mk check-scan-top          scan flush of the routed top with the slice netlists
 #   make -f tools/checks.mk flat-timing             flat timing across the slice boundary, SS and FF, func and shift
+#   make -f tools/checks.mk local-reset-timing      report: paths and tree of the slice's local_rst_n, SS and FF
 #   make -f tools/checks.mk check-ir                static IR drop per level and rail, and the sum per rail
 #   make -f tools/checks.mk check-cases             each check on its bad inputs, each of which must fail
 #
@@ -188,6 +189,55 @@ flat-timing:
 	python3 checks/flat_timing_summary.py --dir $(FLAT_OUT) --out $(FLAT_OUT)/flat_timing_summary.txt \
 	  $(foreach corner,$(FLAT_CORNERS),$(foreach mode,$(FLAT_MODES),$(corner)_$(mode))) || status=1; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Routed timing of the slice's local_rst_n register (checks/local_reset_timing.tcl),
+# one corner a session, SS then FF, on the layout and parasitics of a slice
+# sign-off run. A report: it judges no slack; sign-off's slack check does.
+# The timer is openroad, the one that sign-off's slack check runs.
+
+LRT_OUT         = $(CHECKS2_OUT)/local_reset
+LRT_SIGNOFF_DIR ?= build/signoff/atc_slice
+LRT_EXCERPT     ?= runs/local_reset_timing.txt
+LRT_CORNERS     = SS FF
+LRT_TIMER       ?= openroad
+
+# Kit libraries of a corner as the slice's sign-off lists them: RVT and LVT, and the SRAM's
+# $(call lrt_libs,CORNER)
+lrt_libs = $(foreach vt,RVT LVT,$(addprefix $(KIT_LIB_DIR)/asap7sc7p5t_, \
+  AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+  SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)) $(KIT_LIB_DIR)/fakeram_256x128.lib
+
+# One session; $(call lrt_run,CORNER)
+lrt_run = LRT_CORNER=$(1) LRT_LIBS="$(call lrt_libs,$(1))" \
+  LRT_ODB=$(LRT_SIGNOFF_DIR)/layout/final.odb LRT_SPEF=$(LRT_SIGNOFF_DIR)/parasitics/$(1).spef \
+  LRT_SDC=$(CURDIR)/constraints/atc_slice.sdc LRT_ROOT=$(CURDIR) \
+  LRT_REPORT=$(LRT_OUT)/local_reset_$(1).txt LRT_ENDPOINTS=$(LRT_OUT)/local_reset_$(1)_endpoints.tsv \
+  LRT_PATHS=$(LRT_OUT)/local_reset_$(1)_paths.rpt \
+  $(LRT_TIMER) -no_splash -no_init -threads 2 -exit $(CURDIR)/checks/local_reset_timing.tcl \
+  > $(LRT_OUT)/local_reset_$(1).log 2>&1
+
+# Both corners, then the excerpt: each corner's summary and sign-off's worst
+# path of the same corner, from its setup and hold reports
+.PHONY: local-reset-timing
+local-reset-timing:
+	mkdir -p $(LRT_OUT)
+	rm -f $(LRT_OUT)/local_reset_*
+	@$(foreach corner,$(LRT_CORNERS),$(call lrt_run,$(corner)) || { tail -5 $(LRT_OUT)/local_reset_$(corner).log; exit 1; }; )
+	@{ echo "# Routed timing of local_rst_n; written by make -f tools/checks.mk local-reset-timing (checks/local_reset_timing.tcl)"; \
+	  echo "# Layout and parasitics: $(LRT_SIGNOFF_DIR)"; \
+	  for corner in $(LRT_CORNERS); do \
+	    echo; cat $(LRT_OUT)/local_reset_$$corner.txt | sed '/^  nets of the tree:/,/^$$/d'; \
+	    echo "Sign-off's worst paths, corner $$corner, mode func (its setup.rpt and hold.rpt)"; \
+	    for check in setup hold; do \
+	      report=$(LRT_SIGNOFF_DIR)/timing/func/$$corner/$$check.rpt; \
+	      echo "  $$check: $$(grep -m1 'slack' $$report | awk '{print $$1}') ns," \
+	        "$$(grep -m1 '^Startpoint' $$report | sed 's/ (.*//') ->" \
+	        "$$(grep -m1 -A1 '^Endpoint' $$report | tr -s ' \n' ' ' | sed 's/ (.*//')"; \
+	    done; \
+	  done; } > $(LRT_EXCERPT)
+	cat $(LRT_EXCERPT)
 
 # ------------------------------------------------------------------------------
 # Static IR drop of each level on each rail, and their sum against the
