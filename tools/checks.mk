@@ -218,14 +218,16 @@ lrt_run = LRT_CORNER=$(1) LRT_LIBS="$(call lrt_libs,$(1))" \
   $(LRT_TIMER) -no_splash -no_init -threads 2 -exit $(CURDIR)/checks/local_reset_timing.tcl \
   > $(LRT_OUT)/local_reset_$(1).log 2>&1
 
-# Both corners, then the excerpt: each corner's summary and sign-off's worst
-# path of the same corner, from its setup and hold reports
+# Both corners, then the excerpt: each corner's summary, sign-off's worst
+# path of the same corner from its setup and hold reports, and the endpoints
+# whose worst path in sign-off starts at local_rst_n against the report's
+# (checks/local_reset_compare.py)
 .PHONY: local-reset-timing
 local-reset-timing:
 	mkdir -p $(LRT_OUT)
 	rm -f $(LRT_OUT)/local_reset_*
 	@$(foreach corner,$(LRT_CORNERS),$(call lrt_run,$(corner)) || { tail -5 $(LRT_OUT)/local_reset_$(corner).log; exit 1; }; )
-	@{ echo "# Routed timing of local_rst_n; written by make -f tools/checks.mk local-reset-timing (checks/local_reset_timing.tcl)"; \
+	@{ echo "# Routed timing of local_rst_n; written by make -f tools/checks.mk local-reset-timing (checks/local_reset_timing.tcl, checks/local_reset_compare.py)"; \
 	  echo "# Layout and parasitics: $(LRT_SIGNOFF_DIR)"; \
 	  for corner in $(LRT_CORNERS); do \
 	    echo; cat $(LRT_OUT)/local_reset_$$corner.txt | sed '/^  nets of the tree:/,/^$$/d'; \
@@ -236,7 +238,8 @@ local-reset-timing:
 	        "$$(grep -m1 '^Startpoint' $$report | sed 's/ (.*//') ->" \
 	        "$$(grep -m1 -A1 '^Endpoint' $$report | tr -s ' \n' ' ' | sed 's/ (.*//')"; \
 	    done; \
-	  done; } > $(LRT_EXCERPT)
+	  done; echo; } > $(LRT_EXCERPT)
+	python3 checks/local_reset_compare.py $(LRT_SIGNOFF_DIR) $(LRT_OUT) $(LRT_CORNERS) >> $(LRT_EXCERPT)
 	cat $(LRT_EXCERPT)
 
 # ------------------------------------------------------------------------------
