@@ -134,7 +134,7 @@ lrt_read_spef $spef
 set_cmd_units -time ps -capacitance fF
 
 # ------------------------------------------------------------------------------
-# Helpers
+# Procedures
 
 proc name {object} {
   return [sta::get_full_name $object]
