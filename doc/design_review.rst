@@ -248,5 +248,5 @@ Proposed tests are named as the reviewer named them; each is a case of ``test=re
    * - F18
      - One ``local_rst_n`` flop drives both the DMA port gates and the reset of every slice register within one ``clk`` period; no duplicate, buffer tree or budget is stated.
      - gap
-     - open until the routed timing is rerun; the text is fixed in the specification (Slices): the layout's repair builds the tree of ``local_rst_n``, no copy is made, and both paths have one ``clk`` period less setup, timed by sign-off's slack check at both corners. Case ``first_access`` (``reset_slice_release_edge``) checks ``req_ready`` at ``clk`` edge 4. The routed timing of this RTL has not been run
+     - closed on the routed slice of 57ffe86 (release run, slice SIGNOFF PASS), the text fixed in the specification (Slices): one register ``local_rst_n$_DFF_P_``, no copy; the tree of its net holds 35 buffers and 104 inverters in 9 levels, 2,616 loads, largest slew 126.9 ps at SS. Paths from it in func mode, worst: ``req_ready`` and ``rsp_valid`` setup +142.5 ps (SS, ``rsp_valid``), hold +148.9 ps (FF, ``req_ready``); 2,454 register ``D`` pins setup +450.3 ps (SS), hold +42.6 ps (FF). ``make -f tools/checks.mk local-reset-timing``, whose session gives sign-off's worst setup and hold path of the slice at SS and FF within 0.01 ps. Case ``first_access`` (``reset_slice_release_edge``) checks ``req_ready`` at ``clk`` edge 4
      - ``reset_slice_release_edge``

@@ -1398,5 +1398,5 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
      - shown for the transfer edge; the latency to the controller is derived
    * - F18 fan-out of ``local_rst_n``
      - Slices
-     - ``test=reset``, case ``first_access``; sign-off's slack check
-     - open: the routed timing of this RTL is not rerun
+     - ``test=reset``, case ``first_access``; sign-off's slack check; ``make -f tools/checks.mk local-reset-timing``
+     - closed on the routed slice of 57ffe86: one register, a tree of 35 buffers and 104 inverters in 9 levels; worst setup +142.5 ps (``rsp_valid``, SS), worst hold +42.6 ps (a register's ``D``, FF)
