@@ -598,8 +598,11 @@ The slice leaves reset one ``clk`` edge after the top's ``clk`` logic.
 
 The reset spine ends at ``local_rst_n``, so it is a register-to-register path of one ``clk`` period.
 ``local_rst_n`` drives the DMA port gates and the reset of every slice register in the same period.
-The layout's repair builds its buffer tree, no copy of the register is made, and the budget of both paths is the ``clk`` period less setup, timed at both corners by sign-off's slack check.
-The placed slice reads +454.5 ps from ``rst_n`` to ``local_rst_n`` and +258.0 ps from ``local_rst_n`` to ``req_ready`` (finding L5).
+The layout's repair builds its buffer tree, and no copy of the register is made.
+The paths into slice registers have the ``clk`` period less setup; the paths to ``req_ready`` and ``rsp_valid`` have the output budget of the slice's constraints (700 ps), required at 807.75 ps at SS.
+Sign-off's slack check times both at every corner.
+The placed slice read +454.5 ps from ``rst_n`` to ``local_rst_n`` and +258.0 ps from ``local_rst_n`` to ``req_ready`` (finding L5).
+The routed slice of the release run of commit 57ffe86 reads +303.5 ps into ``local_rst_n``, +147.6 ps to ``req_ready`` and +142.5 ps to ``rsp_valid`` at SS, and hold +42.6 ps at FF at worst (``runs/records/f18_local_reset.rst``).
 Before this register the spine ran through the slice's AND gate to the DMA port within the port's 500 ps budget, and flat timing read -21.9 ps on that path (finding L5).
 ``m_axi_rready`` is still ``core_rst_n`` itself, a path inside the top, and ``m_axi_arvalid`` is its address register AND ``core_rst_n``, so both fall at once.
 
