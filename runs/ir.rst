@@ -2,6 +2,16 @@ Static IR drop of the top: grid, bumps and sign-off's slice load
 ================================================================
 
 The top's share of the static drop is 1.5% of 0.7 V, 10.50 mV on each rail.
+
+State of the committed grid
+---------------------------
+
+* The whole sign-off of the release run of commit 57ffe86 (via stacks of 6 cut rows, the 12-row stacks below withdrawn for rule M6.W.2) reads 14.3 mV VDD (2.04%) at ``u_slice3`` and 10.9 mV VSS (1.55%) at ``u_slice0``, both at the slices' centre nodes (``runs/records/release.rst``).
+* ``signoff run signoff/atc_top.toml --only ir`` on the same layouts, run again with signoff 1.6d (421 s), reads the same figures.
+* M8 straps at a 3 um pitch passed sign-off's ``ir`` and broke the deck's rule M8.S.8; they were withdrawn (``runs/records/top_grid_m8_pitch.rst``).
+* The 'tool:' row ``atc_top:ir`` stays open; the stand-in, ``make check-ir``, passes.
+
+The sections below record the grid study that led to the committed grid.
 After the changes below, sign-off's ir reads 12.8 mV VDD (1.83%) at the centre node of ``u_slice5`` and 9.15 mV VSS (1.31%) at that of ``u_slice0``.
 Every top cell is within the share in the same analysis: 3.83 mV VDD (0.55%) and 5.65 mV VSS (0.81%).
 The stand-in, which loads each slice where its cells draw, passes at 2.885 mV VDD (0.412%) and 3.882 mV VSS (0.555%).

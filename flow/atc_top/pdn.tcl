@@ -16,16 +16,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 
-# M8 across the die: a strap of each rail every 3 um, 0.96 um wide with 0.54 um
-# between (under 1 um of width the deck asks 0.5 um of spacing, from 1 um on
-# 1 um). The share of M8 in each rail is that of 2 um straps at a 6 um pitch,
-# and each slice M5 strap meets a via stack of its rail every 3 um, so no
-# point of a slice strap lies more than 1.5 um from a stack (3 um before).
-# The VDD centres lie at 0.72 um + k * 3 um: 0.36 um from both rows' slice
-# centre heights (82.08 um and 234.36 um), and the VSS centres 1.14 um from
-# them. Sign-off's drop analysis feeds each slice's whole current into its
-# straps at that height (runs/ir.rst).
-add_pdn_stripe -grid top -layer M8 -width 0.96 -spacing 0.54 -pitch 3.0 -offset 0.72 -starts_with POWER
+# M8 across the die; every channel of 11 um or more holds a strap of each rail
+add_pdn_stripe -grid top -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0 -starts_with POWER
 
 # M9 along the bump columns, five straps of one rail in each
 # The columns of each rail repeat at the bump pitch, so the first column of each sets the straps.
