@@ -45,3 +45,31 @@ review-cases:
 	# E4: PT_BASE with VA[47] set through slice 0
 	$(call review_run,$(REVIEW_OUT)/rtl/Vatc_top_tb,+test=config,$(REVIEW_OUT)/e4_rtl.log,pass)
 	$(call review_run,$(REVIEW_OUT)/e4/Vatc_top_tb,+test=config,$(REVIEW_OUT)/e4_old_rule.log,fail)
+
+# Case reset_sync_late (review finding F10, design review): the "edge n+1" rows of
+# the port tables for rst_n. The wrapper tb/atc_reset_sync_late_tb.sv forces the
+# first stage of the core reset synchronizer to its old value over clk edge n, a
+# model of a late metastable resolution; sign-off's bench runs never use it.
+#
+#   make sync-late-cases  builds the bench with the wrapper and without it, and
+#                         passes when +test=reset_sync_late passes with the force,
+#                         fails with the force and +reset_expect_edge_n (the bad
+#                         input: the case expects edge n only), and fails without
+#                         the force (the case then sees edge n)
+
+SYNC_LATE_OUT = build/sync-late
+
+.PHONY: sync-late-cases
+sync-late-cases:
+	rm -rf $(SYNC_LATE_OUT) && mkdir -p $(SYNC_LATE_OUT)
+	# Bench inside the wrapper with the force, and the bench alone
+	verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 4 --top-module atc_reset_sync_late_tb \
+	  -f tb/atc_top_tb.f tb/atc_reset_sync_late_tb.sv --Mdir $(SYNC_LATE_OUT)/late > $(SYNC_LATE_OUT)/late_build.log 2>&1
+	$(REVIEW_VERILATE) -f tb/atc_top_tb.f --Mdir $(SYNC_LATE_OUT)/plain > $(SYNC_LATE_OUT)/plain_build.log 2>&1
+	# Late first stage: the ports follow edge n+1 where the tables say so
+	$(call review_run,$(SYNC_LATE_OUT)/late/Vatc_reset_sync_late_tb,+test=reset_sync_late,$(SYNC_LATE_OUT)/late.log,pass)
+	# Bad input: the same run against an expectation of edge n only
+	$(call review_run,$(SYNC_LATE_OUT)/late/Vatc_reset_sync_late_tb,+test=reset_sync_late +reset_expect_edge_n,$(SYNC_LATE_OUT)/late_expect_edge_n.log,fail)
+	# No force: the first stage resolves at edge n, and the case fails
+	$(call review_run,$(SYNC_LATE_OUT)/plain/Vatc_top_tb,+test=reset_sync_late,$(SYNC_LATE_OUT)/no_force.log,fail)
+	grep -h -E "reset_sync_late .*first seen|BENCH" $(SYNC_LATE_OUT)/late.log $(SYNC_LATE_OUT)/late_expect_edge_n.log $(SYNC_LATE_OUT)/no_force.log
