@@ -20,7 +20,7 @@
 
 MUTANT_OUT      = build/mutant-cases
 MUTANT_VERILATE = verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module atc_top_tb
-MUTANT_CASES    = wc_duplicate:walkcache large_page:inval fill_queue:refill pool_slot_15:inval cfg_before:inval parked_reset:pool
+MUTANT_CASES    = wc_duplicate:walkcache large_page:inval fill_queue:refill pool_slot_15:inval cfg_before:inval parked_reset:pool retired:pool
 
 # The bench's file list with the RTL taken from another folder
 # $(call mutant_filelist,RTL_DIR,OUT)
