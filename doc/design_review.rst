@@ -208,7 +208,7 @@ Proposed tests are named as the reviewer named them; each is a case of ``test=re
    * - F10
      - The "edge n+1" branch of the port tables cannot be reached in a zero-delay simulation.
      - gap
-     - fixed in the interface: a simulation without delays shows edge n only, and the bench accepts n and n+1. No test: ``reset_sync_late`` cannot reach edge n+1 without delays, and was not written
+     - fixed in the interface: a simulation without delays shows edge n only, and the bench accepts n and n+1. Shown by case ``reset_sync_late`` (``make sync-late-cases``), an own check outside sign-off's runs: a bench force models a first stage of the core reset synchronizer that resolves one ``clk`` edge late, as a metastable capture settling to the old value. The force holds ``u_core_reset_sync.stage1`` at 0 over ``clk`` edge 1 after ``rst_n`` rises and releases it 0.1 ns later; the design is unchanged. ``dma0_req_ready`` then rises at ``clk`` edge 5 and ``m_axi_rready`` at edge 3, the "edge n+1" rows; ``ats_core_reset`` and ``ats_inv_ready``, through the ``msg_clk`` synchronizers, keep edge n (2 and 3). The case fails against an expectation of edge n only (``+reset_expect_edge_n``) and without the force
      - ``reset_sync_late``
    * - F11
      - At ``msg_rst_n`` the ``clk`` side stays open for up to 5.75 ns, so the controller can take the head word and run it; "discarded and has no effect" and "DMA ports not affected" are then false.

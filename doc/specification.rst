@@ -1366,8 +1366,8 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
      - shown; sign-off's crossing check does not judge reset-domain crossings
    * - F10 edge n+1 unreachable without delays
      - interface section Clocks and resets
-     - none
-     - stated: no simulation without delays shows it
+     - case ``reset_sync_late`` (``make sync-late-cases``, not a sign-off run)
+     - shown: a bench force models the late resolution of the core reset synchronizer's first stage; the ``clk`` ports follow edge n+1, the ``msg_clk`` ports edge n; fails on an edge-n expectation
    * - F11 head word runs at ``msg_rst_n``
      - Invalidation controller (resets), interface
      - ``test=reset``, case ``reset_message_head_word``

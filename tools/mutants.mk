@@ -17,6 +17,8 @@
 # pool_slot_15  slice #98, slot_before[15] stuck at 1                test=inval
 # cfg_before    slice #10, u_slice0 cfg_before_q next value inverted test=inval
 # parked_reset  slice #22 (mutants run of 2f0c353), parked_count[10] kept over reset test=pool
+# retired       slice #20 (release run of 57ffe86), retired[18] inverted where set   test=pool
+#               (case retired_window: P's leaf word read twice on the copy)
 
 MUTANT_OUT      = build/mutant-cases
 MUTANT_VERILATE = verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module atc_top_tb
@@ -51,9 +53,10 @@ mutant-cases:
 	done; \
 	exit $$status
 
-# tools/mutant_copy.py also writes the copies of the two survivors that have no
-# bench case yet, free_race (slice #17) and retired (slice #19); they are not in
-# MUTANT_CASES, because no run fails on them.
+# tools/mutant_copy.py also writes the copy of the survivor that has no bench
+# case, free_race (slice #18 of the release run of 57ffe86, entry 16 of
+# free_now); it is not in MUTANT_CASES, because no run fails on it (tools/README.rst,
+# section Surviving mutants).
 
 # Mutant proofs: the top's survivors in slices 4 and 7 (u_slice7.cfg_before_q
 # and u_slice4.r0_config stuck at 0) rest on four invariants of a slice that
