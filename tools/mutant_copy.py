@@ -11,10 +11,10 @@
 # Cases (level, number in mutants.csv of the last whole sign-off, change):
 #   cfg_before    slice #10: u_slice0, rtl/atc_slice.sv:874, the value after
 #                 'cfg_before_q <= 1'b1;' inverted
-#   free_race     slice #17: u_slice0, rtl/atc_slice_miss_table.sv:423,
+#   free_race     slice #18: u_slice0, rtl/atc_slice_miss_table.sv:424,
 #                 'lookup_miss && match[entry]' stuck at 0 in free_now (entry 16,
 #                 the bit drawn)
-#   retired       slice #19: u_slice0, rtl/atc_slice_miss_table.sv:471, the value
+#   retired       slice #20: u_slice0, rtl/atc_slice_miss_table.sv:472, the value
 #                 after 'retired[entry] <= 1'b1;' inverted (entry 18, the bit drawn)
 #   pool_slot_15  slice #98: u_slice0, rtl/atc_slice_miss_table.sv:341,
 #                 slot_before[15] stuck at 1 in release_before
