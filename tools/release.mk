@@ -26,7 +26,7 @@ LAYOUT_STEPS = slice-place slice-final slice-eco slice-views slice-final-picture
 # (flat-timing comes before check-cases-flat, whose cut-report case reads its report)
 CHECK_STEPS = check-floorplan-slice check-floorplan-top check-vt check-reset-x reset-random check-scan-slice check-scan-top \
               flat-timing check-cases-slice check-cases-top check-cases-vt check-cases-reset-x check-cases-reset-random \
-              check-cases-scan check-cases-flat review-cases mutant-cases mutant-proofs eqcheck eqcheck-bad \
+              check-cases-scan check-cases-flat review-cases sync-late-cases mutant-cases mutant-proofs eqcheck eqcheck-bad \
               cell-report clock-reports
 
 # Steps that read the sign-off runs' power files and reports
