@@ -255,24 +255,24 @@ Figures
      - 0.7992 and 0.9699, median error 8.8% a net
      - ``make tech-fit``, recorded in ``flow/tech/layer_rc_fitted.tcl``
    * - Slice, global-route estimate against extraction, 500 worst setup endpoints, within 8%
-     - 500 of 500; median +0.4%, least -2.9%, most +5.6% (met)
-     - L, ``make slice-correlation``
+     - 500 of 500; median +0.4%, least -1.4%, most +6.1% (met)
+     - R, step ``slice-correlation``
    * - Top, within 10%, the same set-up, not refitted
-     - 496 of 500; median -1.0%, least -12.3%, most +4.3% (not met)
-     - L, ``make top-correlation``
+     - 497 of 500; median -0.5%, least -11.4%, most +6.5% (not met)
+     - R, step ``top-correlation``
    * - Slice, endpoints meeting the 20 ps global-route margin that miss setup after extraction
      - 0 of 13,780 (none below the margin)
-     - L, ``make slice-correlation``
+     - R, step ``slice-correlation``
    * - Top, the same
-     - 0 of 13,353 (none below the margin)
-     - L, ``make top-correlation``
+     - 0 of 13,357 (none below the margin)
+     - R, step ``top-correlation``
    * - Slice, sign-off worst slack after the 5 ps route margins
-     - setup +70.8 ps, hold +14.0 ps
-     - S
+     - setup +79.4 ps, hold +12.0 ps
+     - R
 
-The four top endpoints outside 10% (``u_slice0/fill_ppn[21]``, ``u_slice1/fill_ppn[21]``, ``u_slice0/fill_ppn[28]``, ``u_slice1/fill_ppn[28]``) have a global-route estimate 11.9 to 12.3% below extraction.
-The README, section Closed and open, names their cause: slew buffers that the post-route ECO added after global route.
-All four meet setup after extraction, the worst at +30.9 ps.
+The three top endpoints outside 10% (``u_slice6/inv_addr[25]``, ``u_slice7/inv_addr[25]``, ``u_slice1/fill_ppn[27]``) have a global-route estimate 11.1 to 11.4% below extraction.
+Their cause is buffers that the post-route ECO's ``repair_design`` added after global route (``runs/correlation.rst``, section Final layouts).
+All three meet setup after extraction, the worst at +149.9 ps.
 
 Runs
 ----
@@ -298,3 +298,6 @@ Runs
    * - S
      - the whole sign-off of ``atc_slice``: SIGNOFF PASS, on a final DEF byte for byte that of run L
      - 2f0c353, started 2026-12-23 21:17 UTC
+   * - R
+     - ``make signoff`` from an empty build folder in a fresh clone, at its default thread counts: run 4 of ``runs/records/release.rst``, with the correlation steps of ``LAYOUT_STEPS`` and the slice's whole sign-off (SIGNOFF PASS)
+     - 1026b47, 2026-12-24 from 04:26 UTC

@@ -6,6 +6,44 @@ The slice's global-route estimate must lie within 8% of extraction at its 500 wo
 The same set-up, not refitted, must hold within 10% at the top.
 Every endpoint that meets its stage margin at global route must also meet setup at sign-off.
 
+Final layouts
+-------------
+
+Run 4 of ``runs/records/release.rst``: ``make signoff`` on commit 1026b47 in a fresh clone with an empty build folder.
+Its ``slice-correlation`` and ``top-correlation`` steps wrote ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt`` on the final layouts, the post-route ECO included.
+Endpoints are paired as section How endpoints are paired describes: each endpoint at the path group of its worst extracted slack, against the estimate's line of the same endpoint and group, compared on data arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Target
+     - Run 4
+   * - Slice, 500 worst setup endpoints
+     - within 8%
+     - 500 of 500 (median +0.4%, least -1.4%, most +6.1%), met
+   * - Top, same set-up, not refitted
+     - within 10%
+     - 497 of 500 (median -0.5%, least -11.4%, most +6.5%), missed
+   * - Slice, meet the 20 ps margin at global route
+     - each meets setup after extraction
+     - 13,780 of 13,780 meet it; all meet setup; none below the margin
+   * - Top, meet the 20 ps margin at global route
+     - each meets setup after extraction
+     - 13,357 of 13,357 meet it; all meet setup; none below the margin
+   * - Slice, extracted less global-route slack at the 500 worst
+     - recorded
+     - median +6.2 ps, least -19.4 ps, most +73.6 ps
+   * - Top, the same
+     - recorded
+     - median -12.1 ps, least -151.5 ps, most +82.1 ps
+
+The three top misses are ``u_slice6/inv_addr[25]`` and ``u_slice7/inv_addr[25]`` (-11.4%) and ``u_slice1/fill_ppn[27]`` (-11.1%).
+Their nets were buffered by the post-route ECO's ``repair_design`` after global route (on the path to ``u_slice6/inv_addr[25]``: ``load_slew21475`` and ``max_length21485``, read by ``make top-eco-path``), so the two stages time different buffering on them (``runs/records/eco_setup_keep.rst``).
+All three meet setup after extraction, the worst at +149.9 ps.
+In run 3 (commit 57ffe86), before the ECO kept the routed layout's setup slack, the top read 491 of 500, its misses through the same kind of ECO buffers.
+Every endpoint meets the 20 ps margin at global route at both levels, so the third result holds with nothing below the margin to test.
+
 The global-route estimate now follows the kit's OpenRCX rules (``rcx_patterns.rules`` of the platform), read by ``tools/estimate_rules.tcl`` after the layer values.
 The per-layer values of ``flow/tech/layer_rc_fitted.tcl`` stay the placement estimate's values and the hand-off's per-layer RC.
 
@@ -38,8 +76,9 @@ The per-layer values of ``flow/tech/layer_rc_fitted.tcl`` stay the placement est
      - 13,322 of 13,343 meet it, all meet setup
      - 13,341 of 13,343 meet it, all meet setup
 
-The figures of the last column are in ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt``.
-They come from ``make -f tools/slice.mk slice-correlation`` and ``make -f tools/top.mk top-correlation``, run on 2026-12-23 at 16:00 UTC.
+The sections below record the study on earlier layouts (2026-12-23, 07:59 to 08:16 UTC), made before the flow had its post-route ECO stage.
+The figures of the last column were in ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt`` then; later runs rewrote both files.
+They came from ``make -f tools/slice.mk slice-correlation`` and ``make -f tools/top.mk top-correlation``, run on 2026-12-23 at 16:00 UTC.
 The estimate there is the one the flow's global-route stage makes: the layer values of ``build/tech/layer_rc.tcl`` (and at the top the clock wire values of ``flow/atc_top/clock_rc.tcl``), then the kit's rules.
 The column before it used the layer values of commit 73bf606 alone, and the previous values are those of the set-up before that commit (M2 to M5 fitted on an earlier slice, M6 and M7 as the platform's ``setRC.tcl``).
 All three sets were timed by the same scripts on the same layouts, which are the final layouts of ``make signoff`` copied into the build folder.
@@ -48,7 +87,7 @@ No stage was run again for the correlation.
 The estimate is made afresh at global route on the saved 5_1_grt.odb with each set-up.
 The layouts were repaired against the previous values, not against the estimate now.
 
-With the kit's rules the requirement is met at both levels.
+With the kit's rules the requirement was met at both levels on those layouts.
 The per-layer values themselves, used at global route, miss the top figure (299 of 500); the flow no longer uses them there.
 
 The global-route estimate

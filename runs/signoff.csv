@@ -23,16 +23,16 @@ atc_top,bench_hits_per_cycle,8
 atc_top,bench_pt_latency,2
 atc_top,bench_reset_crossing_window_ns,347
 atc_top,bench_window_responses,8000
-atc_top,cell_area_um2,4955.7
+atc_top,cell_area_um2,4955.74
 atc_top,core_area_um2,199004
 atc_top,die_area_um2,199004
 atc_top,excepted_endpoints,416
 atc_top,exceptions,22
-atc_top,hold_slack_ns,0.010627
+atc_top,hold_slack_ns,0.010592
 atc_top,max_delays_ns,13.25
 atc_top,period_ns,1.25
-atc_top,power_mw,225.81
-atc_top,setup_slack_ns,0.060149
+atc_top,power_mw,225.809
+atc_top,setup_slack_ns,0.110798
 atc_top,synth_cells,17173
 atc_top,timed_endpoints,26714
-atc_top,wire_length_um,1.18667e+06
+atc_top,wire_length_um,1.18652e+06

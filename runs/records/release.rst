@@ -1,9 +1,9 @@
-Closure and release runs of commits 68a3c73 and 57ffe86
-=======================================================
+Closure and release runs of commits 68a3c73, 57ffe86 and 1026b47
+=================================================================
 
-Three runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
+Four runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
 The clone stood beside the repository's own checkout, so that sign-off's ``lock`` compared the locked limits.
-The third is the one the README's figures come from.
+The fourth is the one the README's figures come from, and release 1.0 records it.
 
 Inputs since the closure record (``runs/records/closure.rst``)
 --------------------------------------------------------------
@@ -56,8 +56,45 @@ Hand-off
 
 ``make handoff`` ran after run 3 in the same clone and build folder, at the same thread count (02:47 to 02:52 UTC, 4 minutes; ``handoff_7.log`` beside the build folder). Its manifest names commit 57ffe86 with the run's generated ``runs/`` files as uncommitted changes, lists 126 lines of views and read-backs, and every read-back and one-corner view session passes. ``make handoff-cases`` was not run on these layouts.
 
-Not run
--------
+Run 4, commit 1026b47
+---------------------
+
+Inputs since run 3:
+
+* The post-route ECO aims setup repair at the routed layout's worst setup slack before it (``runs/records/eco_setup_keep.rst``).
+* Bench cases ``retired_window`` (``test=pool``, slice survivor 20) and ``reset_sync_late`` (finding F10, own target ``make sync-late-cases``, which ``make signoff`` runs); the report ``make -f tools/checks.mk local-reset-timing`` (finding F18).
+* No RTL, constraint or grid change: the grid with M8 at a 3 um pitch was tried and withdrawn before this run (``runs/records/top_grid_m8_pitch.rst``).
+
+Log: ``release_8.log`` beside the build folder; own checks in ``build/logs/release_checks.log``. It started at 04:26 UTC on an empty build folder (``build-release4``) at the default thread counts and took 89 minutes.
+
+* ``atc_slice``: SIGNOFF PASS, 28 checks. Setup +79.4 ps, hold +12.0 ps, die 20,015 um2 at 52.68%, synthesis 24,173 cells, power 26.56 mW, IR 2.02 mV (0.289%), mutants 29 of 30 and 20 of 20 (survivor 18, the free-versus-lookup race). drc passes in 45 of 225 windows.
+* ``atc_top``: SIGNOFF OPEN, 28 checks pass. Setup +110.8 ps (``dma4_req_valid`` to ``u_slice4/req_valid``, SS), hold +10.6 ps, synthesis 17,173 cells, die 199,004 um2, power 225.81 mW, mutants 28 of 30 and 19 of 20 (survivors argued or proven equivalent, ``tools/README.rst``). drc passes in 404 of 2,016 windows.
+* ir is open on the pending row ``atc_top:ir``, with the figures of run 3: 14.3 mV VDD (2.04%) at ``u_slice3`` and 10.9 mV VSS (1.55%) at ``u_slice0``. The stand-in reads as in run 3: top 0.592% VDD and 0.572% VSS, sums 0.842% and 0.846% (``runs/ir_drop.txt``).
+* The top's ECO: setup aim 92.2 ps, 233 cells added, 136 resized, slow setup +93.2 ps before and +88.5 ps after, slews 10 before and 0 after (``build/flow_top/eco/eco_report.txt``). The slice's ECO changed nothing in its figures (setup +77.4 ps before and after).
+* Flat timing: SS func +88.4 ps setup and +79.3 ps hold across the boundary; FF func +36.7 ps hold (``runs/flat_timing.txt``).
+* Estimate against extraction: 500 of 500 within 8% at the slice, 497 of 500 within 10% at the top (``runs/correlation.rst``, section Final layouts).
+* Every own check and bad-input case passed, ``sync-late-cases`` and ``mutant-cases`` (7 of 7) among them.
+* Weakness seen in the log: the own checks run as make calls beside the layout steps in the same build folder. At ``signoff-slice`` two calls rewrote ``build/tech/inputs.sha`` at once (``mv: cannot stat 'build/tech/inputs.sha.new'``), and ``make_tech.py`` ran again. Its output was the same, so no stage ran again, and the sign-off reports name the same layouts as the flow's stamps.
+* CI (``.ci/run``, fresh clone of df54635, empty HOME, four pinned cores, 04:06 to 04:29 UTC, its last 3 minutes beside run 4): 15 of 15 steps pass in 1,411 s; the top's mutants check took 1,150 s.
+* CI on the run's own commit (fresh clone of 1026b47, empty HOME, four pinned cores, from 06:07 UTC beside ``make handoff`` and the release runs): 15 of 15 steps pass in 1,390 s; the top's mutants check took 1,137 s.
+
+Hand-off of run 4
+-----------------
+
+``make handoff`` ran after run 4 in the same clone and build folder, at the default thread counts (06:07 to 06:11 UTC, 4 min 31 s; ``handoff_8.log`` beside the build folder).
+Its manifest names commit 1026b473df7a with the run's generated ``runs/`` files as uncommitted changes and lists 132 lines of views and read-backs; every read-back and each of the six one-corner view sessions passes, with no FAIL in the log.
+``make handoff-cases`` was not run on these layouts.
+
+Release runs of run 4
+---------------------
+
+``signoff run CONFIG --release -j 6 --out build/signoff_release/NAME`` ran at each level after ``make handoff``, in the same clone and build folder, one at a time; logs ``release_slice_8.log`` and ``release_top_8.log`` beside the build folder.
+
+* ``atc_slice``: SIGNOFF PASS, 29 checks, 16 minutes (06:13 to 06:29 UTC). The release adds the ``record`` check: the run's main figures lie within 2% of those that run 4 wrote to ``runs/signoff.csv`` (20 of 20 items pass). drc ran on 45 of 225 windows, as in the normal run.
+* ``atc_top``: SIGNOFF FAIL, 29 checks pass, 65 minutes (06:29 to 07:34 UTC). Only ``ir`` fails: at a release the pending row does not hold it open, and the figures are those of the normal run (14.3 mV VDD, 10.9 mV VSS). ``record`` passes 21 of 21 items; drc passes in 404 of 2,016 windows, as in the normal run.
+
+Not run after run 3
+-------------------
 
 * ``signoff run --release`` at either level: the top's open row fails the release bars, and no time was left for a second whole run of each level.
-* Release 1.0 is not tagged, since the design is not signed off.
+* Release 1.0 was not tagged on run 3.
