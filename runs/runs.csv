@@ -35,3 +35,4 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-24 03:58,d2bddfe,atc_top,sign-off drc (--only) with M8 at a 3 um pitch,stopped: 891 M8.S.8 markers in 126 of 404 windows,127.9,0.0,4.9,1350,0,891,199004.1,not recorded,not recorded,sign-off drc reports; slack and electrical (--only),runs/records/top_grid_m8_pitch.rst
 2026-12-24 05:05,1026b47,atc_slice,sign-off,PASS,79.4,0.0,12.0,not recorded,0,0,20015.4,4727.0,52.68,flow 6_report; sign-off report.json,runs/records/release.rst
 2026-12-24 05:56,1026b47,atc_top,sign-off,OPEN (ir),110.8,0.0,10.6,346,0,0,199004.1,4955.7,83.16,flow 6_report; grt.log; sign-off report.json,runs/records/release.rst
+2026-12-24 09:20,5f87dba,atc_top,post-route ECO with a second repair after global route,withdrawn: setup +22.5 ps (run 4 +88.5),22.5,0.0,12.2,not recorded,not recorded,not run,199004.1,not recorded,not recorded,eco_report.txt; make top-correlation,runs/records/top_post_grt_repair.rst

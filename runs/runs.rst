@@ -90,3 +90,17 @@ Records
      - the 40 fF load on the slice's DMA outputs alone: ``port_buffers`` passes
    * - ``runs/records/ci_scope.rst``
      - CI keeps to the function groups and each level through placement: 2,522 s to 1,555 s on three cores
+   * - ``runs/records/closure.rst``
+     - closure runs of both levels to sign-off
+   * - ``runs/records/sram_pin_vias.rst``
+     - the slice's SRAMs clear of its M5 straps: 48 M4.S.2 markers at the top to 0
+   * - ``runs/records/eco_setup_keep.rst``
+     - the ECO's setup repair aims at the routed layout's worst setup: top ECO +6.0 ps to +88.5 ps
+   * - ``runs/records/top_grid_m8_pitch.rst``
+     - M8 straps at a 3 um pitch withdrawn: sign-off's ir passed, M8.S.8 failed (891 markers)
+   * - ``runs/records/f18_local_reset.rst``
+     - routed timing of the slice's ``local_rst_n`` at SS and FF: setup +142.5 ps, hold +42.6 ps
+   * - ``runs/records/top_post_grt_repair.rst``
+     - a second design-rule and timing repair after the top's global route withdrawn: setup +88.5 ps to +22.5 ps, correlation 497 to 492 of 500
+   * - ``runs/records/release.rst``
+     - release runs of ``make signoff`` from an empty build folder
