@@ -3,7 +3,7 @@ Top: design-rule repair after the global-route stage's timing repair (tried and 
 
 The top's three correlation misses (``runs/correlation.rst``, section Final layouts) run through buffers that the post-route ECO's ``repair_design`` adds after global route.
 A hook after the global-route stage's own repairs (``POST_GLOBAL_ROUTE_TCL``) ran ``repair_design`` and ``repair_timing`` a second time on the global-route estimate, so that the buffering would stand before the estimate is taken.
-It cost the routed top 70.6 ps of setup and took the correlation from 497 to 492 of 500.
+It cost the routed top 66.0 ps of setup after the ECO (70.6 ps before it) and took the correlation from 497 to 492 of 500.
 The hook was withdrawn; the flow keeps the global-route stage of commit 1026b47.
 
 Cause found first
