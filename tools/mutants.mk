@@ -19,10 +19,13 @@
 # parked_reset  slice #22 (mutants run of 2f0c353), parked_count[10] kept over reset test=pool
 # retired       slice #20 (release run of 57ffe86), retired[18] inverted where set   test=pool
 #               (case retired_window: P's leaf word read twice on the copy)
+# free_race     slice #18 (release run of 1026b47), entry 16 of free_now keeps no    test=pool
+#               lookup that matches it (case free_race_window: a 2 MB page answered
+#               with VA[20:12] of another page's key on the copy)
 
 MUTANT_OUT      = build/mutant-cases
 MUTANT_VERILATE = verilator --binary --timing --no-assert -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module atc_top_tb
-MUTANT_CASES    = wc_duplicate:walkcache large_page:inval fill_queue:refill pool_slot_15:inval cfg_before:inval parked_reset:pool retired:pool
+MUTANT_CASES    = wc_duplicate:walkcache large_page:inval fill_queue:refill pool_slot_15:inval cfg_before:inval parked_reset:pool retired:pool free_race:pool
 
 # The bench's file list with the RTL taken from another folder
 # $(call mutant_filelist,RTL_DIR,OUT)
@@ -52,11 +55,6 @@ mutant-cases:
 	  grep -m1 "BENCH FAIL" $(MUTANT_OUT)/$${case}_mutant.log; \
 	done; \
 	exit $$status
-
-# tools/mutant_copy.py also writes the copy of the survivor that has no bench
-# case, free_race (slice #18 of the release run of 57ffe86, entry 16 of
-# free_now); it is not in MUTANT_CASES, because no run fails on it (tools/README.rst,
-# section Surviving mutants).
 
 # Mutant proofs: the top's survivors in slices 4 and 7 (u_slice7.cfg_before_q
 # and u_slice4.r0_config stuck at 0) rest on four invariants of a slice that
