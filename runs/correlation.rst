@@ -9,8 +9,9 @@ Every endpoint that meets its stage margin at global route must also meet setup 
 Final layouts
 -------------
 
-Run 4 of ``runs/records/release.rst``: ``make signoff`` on commit 1026b47 in a fresh clone with an empty build folder.
+Run 7 of ``runs/records/release.rst``: ``make signoff`` on commit 3672c2c in a fresh clone with an empty build folder.
 Its ``slice-correlation`` and ``top-correlation`` steps wrote ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt`` on the final layouts, the post-route ECO included.
+Run 4, on commit 1026b47 with the same layout sources, gave the same figures in every row below.
 Endpoints are paired as section How endpoints are paired describes: each endpoint at the path group of its worst extracted slack, against the estimate's line of the same endpoint and group, compared on data arrival.
 
 .. list-table::
@@ -18,7 +19,7 @@ Endpoints are paired as section How endpoints are paired describes: each endpoin
 
    * - Result
      - Target
-     - Run 4
+     - Run 7
    * - Slice, 500 worst setup endpoints
      - within 8%
      - 500 of 500 (median +0.4%, least -1.4%, most +6.1%), met

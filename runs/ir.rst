@@ -9,6 +9,7 @@ State of the committed grid
 * The whole sign-off of the release run of commit 57ffe86 (via stacks of 6 cut rows, the 12-row stacks below withdrawn for rule M6.W.2) reads 14.3 mV VDD (2.04%) at ``u_slice3`` and 10.9 mV VSS (1.55%) at ``u_slice0``, both at the slices' centre nodes (``runs/records/release.rst``).
 * ``signoff run signoff/atc_top.toml --only ir`` on the same layouts, run again with signoff 1.6d (421 s), reads the same figures.
 * The same check on the layouts of run 4 (commit 1026b47), run again on 2026-12-24 with signoff 1.6d (``--only ir --out build/so_top_ir_retry6 -j 4``, 386 s), reads the same figures.
+* The whole sign-off of run 7 (commit 3672c2c, ``runs/records/release.rst``) reads the same figures.
 * M8 straps at a 3 um pitch passed sign-off's ``ir`` and broke the deck's rule M8.S.8; they were withdrawn (``runs/records/top_grid_m8_pitch.rst``).
 * The 'tool:' row ``atc_top:ir`` stays open; the stand-in, ``make check-ir``, passes.
 

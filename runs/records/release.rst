@@ -1,9 +1,10 @@
-Closure and release runs of commits 68a3c73, 57ffe86 and 1026b47
-=================================================================
+Closure and release runs of commits 68a3c73 to 3672c2c
+=======================================================
 
-Four runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
+Seven runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
 The clone stood beside the repository's own checkout, so that sign-off's ``lock`` compared the locked limits.
-The fourth is the one the README's figures come from, and release 1.0 records it.
+Release 1.0 records the fourth run.
+The seventh, on commit 3672c2c, is the one the README's figures come from, and release 1.1 records it.
 
 Inputs since the closure record (``runs/records/closure.rst``)
 --------------------------------------------------------------
@@ -98,3 +99,65 @@ Not run after run 3
 
 * ``signoff run --release`` at either level: the top's open row fails the release bars, and no time was left for a second whole run of each level.
 * Release 1.0 was not tagged on run 3.
+
+Inputs since run 4
+------------------
+
+* ``mk/hash.mk`` writes each make call's new content stamp to a file of its own and renames it over the stamp only on a change (commit 5f87dba).
+* Case ``free_race_window`` of ``test=pool`` for slice survivor 18, and its entry in ``make mutant-cases`` (commit 115c592).
+* Records only: the withdrawn second repair after the top's global route (``runs/records/top_post_grt_repair.rst``) and the retry of ``ir`` on run 4's layouts (``runs/ir.rst``).
+* No RTL, constraint, flow or grid change. The layouts of runs 5 to 7 give run 4's figures.
+
+Run 5, commit 0ed90dd
+---------------------
+
+Log: ``release_9.log`` beside the build folder (``build-release6``); it ran from 09:27 to 10:48 UTC on 2026-12-24, 80 min 26 s, and ended with exit status 0.
+Purpose: to see the stamp change of 5f87dba under ``make signoff``.
+
+* ``atc_slice``: SIGNOFF PASS, 28 checks. Setup +79.4 ps, hold +12.0 ps, mutants 29 of 30 and 20 of 20.
+* ``atc_top``: SIGNOFF OPEN on ``ir`` alone, 28 checks pass. Setup +110.8 ps, hold +10.6 ps, deck violations 0, power 225.81 mW, ``ir`` 2.0367% VDD.
+* The top's ECO ended at +88.5 ps slow setup; the top estimate against extraction read 497 of 500 within 10% (least -11.4%).
+* ``build/logs/release_checks.log`` held no second write of ``build/tech/inputs.sha``.
+
+Run 6, commit efc7413 (cut off)
+-------------------------------
+
+Log: ``release_10.log`` beside the build folder (``build-release7``); it started at 10:36:54 UTC on 2026-12-24.
+The machine was shut down after the whole sign-off of both levels.
+Its build folder, its logs and the steps after sign-off (``make handoff``, the release runs) were lost.
+The clone kept the excerpts that the run wrote into ``runs/``:
+
+* ``atc_slice``: SIGNOFF PASS, mutants 30 of 30 and 20 of 20 (``mutants_percent`` 100.0), every other figure as in run 4.
+* ``atc_top``: SIGNOFF OPEN on ``ir`` alone, every figure as in run 4.
+
+Run 7, commit 3672c2c
+---------------------
+
+Log: ``release_11.log`` beside the build folder (``build-release8``); own checks in ``build/logs/release_checks.log``.
+It started at 14:38:15 UTC on 2026-12-24 on an empty build folder at the default thread counts, took 83 min 33 s, and ended with exit status 0.
+
+* ``atc_slice``: SIGNOFF PASS, 28 checks (``runs/signoff_atc_slice.txt``). Setup +79.4 ps, hold +12.0 ps, die 20,015 um2 at 52.68%, power 26.56 mW, IR 2.02 mV (0.289%), mutants 30 of 30 and 20 of 20. drc passes in 45 of 225 windows.
+* ``atc_top``: SIGNOFF OPEN, 28 checks pass (``runs/signoff_atc_top.txt``). Setup +110.8 ps, hold +10.6 ps, die 199,004 um2, power 225.81 mW, mutants 28 of 30 and 19 of 20 (survivors argued or proven equivalent, ``tools/README.rst``). drc passes in 404 of 2,016 windows.
+* ``ir`` is open on the pending row ``atc_top:ir``: 14.3 mV VDD (2.0367%) at ``u_slice3`` and 10.9 mV VSS (1.5517%) at ``u_slice0``, as in runs 3 and 4. The stand-in passes: top 0.592% VDD and 0.572% VSS, sums 0.842% and 0.846% (``runs/ir_drop.txt``).
+* The top's ECO: 233 cells added, 136 resized, slow setup +93.2 ps before and +88.5 ps after (``build/flow_top/eco/eco_report.txt``).
+* The top's global route ends with 339 tracks over the adjusted capacity (the last ``GRT-9010`` line of ``5_1_grt.log``). The first pass of the same log reads 346, the figure in run 4's row of ``runs/runs.csv``; run 4's log is not kept.
+* Flat timing: SS func +88.4 ps setup and +79.3 ps hold across the boundary; FF func +36.7 ps hold (``runs/flat_timing.txt``).
+* Estimate against extraction: 500 of 500 within 8% at the slice, 497 of 500 within 10% at the top, with the same three misses as run 4 (``runs/atc_top_correlation.txt``).
+* Every own check and bad-input case passed (``build/logs/release_checks.log``: no ``FAIL`` line), ``mutant-cases`` (8 of 8), ``mutant-proofs``, ``sync-late-cases``, ``reset-random`` and ``check-cases-ir`` among them.
+* ``build/tech/inputs.sha`` was written once, at the start; the log's one ``changed`` line is the first write of ``build/syn_top/ci/inputs.sha``.
+* CI (``.ci/run``, fresh clone of 3672c2c, empty HOME, four pinned cores, 14:40 to 15:02 UTC, beside run 7): 15 of 15 steps pass in 1,345 s; the top's mutants check took 1,181 s.
+
+Hand-off of run 7
+-----------------
+
+``make handoff`` ran after run 7 in the same clone and build folder, at the default thread counts (16:02 to 16:07 UTC, 4 min 54 s; ``handoff_11.log`` beside the build folder).
+Its manifest names commit 3672c2c4d539 with the run's generated ``runs/`` files as uncommitted changes and lists 132 lines of views and read-backs.
+Every read-back and each of the six one-corner view sessions passes, with no ``FAIL`` in the log.
+``make handoff-cases`` then ran on the same views (16:07 to 16:08 UTC, 40 s): each of its 10 cases fails as it must, and the target passes.
+
+Release runs of run 7
+---------------------
+
+``signoff run CONFIG --release -j 6 --out build/signoff_release/NAME`` ran at each level after ``make handoff`` and ``make handoff-cases``, in the same clone and build folder, one at a time; logs ``release_slice_11.log`` and ``release_top_11.log`` beside the build folder.
+
+* ``atc_slice``: SIGNOFF PASS, 29 checks, 15 minutes (16:07 to 16:22 UTC). The release adds the ``record`` check: the run's main figures lie within 2% of those that run 7 wrote to ``runs/signoff.csv`` (20 of 20 items pass).
