@@ -38,7 +38,7 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-24 09:20,5f87dba,atc_top,post-route ECO with a second repair after global route,withdrawn: setup +22.5 ps (run 4 +88.5),22.5,0.0,12.2,not recorded,not recorded,not run,199004.1,not recorded,not recorded,eco_report.txt; make top-correlation,runs/records/top_post_grt_repair.rst
 2026-12-24 10:48,0ed90dd,atc_slice,sign-off,PASS,79.4,0.0,12.0,not recorded,not recorded,0,20015.4,4727.0,52.68,release_9.log and the sign-off excerpts read on 2026-12-24 before the machine was replaced (both lost since),runs/records/release.rst
 2026-12-24 10:48,0ed90dd,atc_top,sign-off,OPEN (ir),110.8,0.0,10.6,not recorded,not recorded,0,199004.1,4955.7,83.16,release_9.log and the sign-off excerpts read on 2026-12-24 before the machine was replaced (both lost since),runs/records/release.rst
-2026-12-24 16:45,efc7413,atc_slice,sign-off (run cut off by a machine shut-down after sign-off),PASS,79.4,0.0,12.0,not recorded,not recorded,0,20015.4,4727.0,52.68,sign-off excerpt kept in the clone,runs/records/release.rst
-2026-12-24 16:45,efc7413,atc_top,sign-off (run cut off by a machine shut-down after sign-off),OPEN (ir),110.8,0.0,10.6,not recorded,not recorded,0,199004.1,4955.7,83.16,sign-off excerpt kept in the clone,runs/records/release.rst
+2026-12-24 16:22,efc7413,atc_slice,sign-off (run cut off by a machine shut-down after sign-off),PASS,79.4,0.0,12.0,not recorded,not recorded,0,20015.4,4727.0,52.68,sign-off excerpt kept in the clone,runs/records/release.rst
+2026-12-24 16:22,efc7413,atc_top,sign-off (run cut off by a machine shut-down after sign-off),OPEN (ir),110.8,0.0,10.6,not recorded,not recorded,0,199004.1,4955.7,83.16,sign-off excerpt kept in the clone,runs/records/release.rst
 2026-12-24 14:59,3672c2c,atc_slice,sign-off,PASS,79.4,0.0,12.0,36,0,0,20015.4,4727.0,52.68,grt.log; sign-off report.json,runs/records/release.rst
 2026-12-24 16:01,3672c2c,atc_top,sign-off,OPEN (ir),110.8,0.0,10.6,339,0,0,199004.1,4955.7,83.16,grt.log; sign-off report.json,runs/records/release.rst

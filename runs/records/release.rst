@@ -161,3 +161,7 @@ Release runs of run 7
 ``signoff run CONFIG --release -j 6 --out build/signoff_release/NAME`` ran at each level after ``make handoff`` and ``make handoff-cases``, in the same clone and build folder, one at a time; logs ``release_slice_11.log`` and ``release_top_11.log`` beside the build folder.
 
 * ``atc_slice``: SIGNOFF PASS, 29 checks, 15 minutes (16:07 to 16:22 UTC). The release adds the ``record`` check: the run's main figures lie within 2% of those that run 7 wrote to ``runs/signoff.csv`` (20 of 20 items pass).
+* ``atc_top``: SIGNOFF FAIL, 29 checks pass, 63 minutes (16:22 to 17:25 UTC). Only ``ir`` fails: at a release the pending row does not hold it open, and the figures are those of the normal run (14.3 mV VDD, 10.9 mV VSS). ``record`` passes 21 of 21 items; drc passes in 404 of 2,016 windows, as in the normal run.
+
+Release 1.1 (tag ``v1.1``) is the commit that records run 7, with the row ``atc_top:ir`` open. The design is not signed off.
+The tag ``v1.0`` on the record of run 4 was made again on the same commit, since this checkout held no tags.
