@@ -10,6 +10,7 @@ State of the committed grid
 * ``signoff run signoff/atc_top.toml --only ir`` on the same layouts, run again with signoff 1.6d (421 s), reads the same figures.
 * The same check on the layouts of run 4 (commit 1026b47), run again on 2026-12-24 with signoff 1.6d (``--only ir --out build/so_top_ir_retry6 -j 4``, 386 s), reads the same figures.
 * The whole sign-off of run 7 (commit 3672c2c, ``runs/records/release.rst``) reads the same figures.
+* The same check on the layouts of run 7, run again on 2026-12-24 at 17:56 UTC with signoff 1.6d (``--only ir --out build/so_top_ir_retry8 -j 4``, 448 s), reads the same figures: 2.0367% VDD at ``u_slice3`` (236.85, 82.08) um and 1.5517% VSS at ``u_slice0`` (82.434, 234.355) um.
 * M8 straps at a 3 um pitch passed sign-off's ``ir`` and broke the deck's rule M8.S.8; they were withdrawn (``runs/records/top_grid_m8_pitch.rst``).
 * The 'tool:' row ``atc_top:ir`` stays open; the stand-in, ``make check-ir``, passes.
 
