@@ -13,6 +13,7 @@
 #   make -f tools/top.mk top-route         detailed route and filler cells
 #   make -f tools/top.mk top-final         final reports, merged GDS and the final DEF
 #   make -f tools/top.mk top-final-report  worst paths and the picture of the final layout, into runs/
+#   make -f tools/top.mk top-estimate-wires each net's global-route estimate against extraction, into runs/
 #
 # Each stage runs again only when the content of its inputs changes (mk/hash.mk).
 
@@ -302,3 +303,24 @@ top-correlation: $(TECH_DIR)/layer_rc.tcl tools/estimate_rules.tcl flow/common/r
 	  --title "Layer values: $$(sed -n 2p $(TECH_DIR)/layer_rc.tcl | cut -c3-)" \
 	  --title "Global-route estimate: the layer values and the top's clock wire values, then the kit's extraction rules $(TOP_PLATFORM)/rcx_patterns.rules (tools/estimate_rules.tcl), as the flow's global-route stage" \
 	  > runs/atc_top_correlation.txt
+
+# ---------------------------------------------------------------------------
+# Global-route estimate of each net's wire against extraction, by kind of net
+# (with or without a slice pin, estimated from its routes or not), into runs/.
+# The extraction is the ECO stage's of the routed layout before its changes
+# (eco_before.spef), whose nets are those of the global-route database.
+# A diagnostic of the estimate; it passes or fails nothing.
+
+TOP_ECO_BEFORE_SPEF = $(TOP_FLOW_DIR)/objects/asap7/atc_top/base/eco_before.spef
+
+.PHONY: top-estimate-wires
+top-estimate-wires: $(TECH_DIR)/layer_rc.tcl tools/estimate_rules.tcl flow/atc_top/estimate_wires.tcl flow/atc_top/estimate_wires.py
+	LIB_FILES="$(TOP_LIBS) $(abspath $(TOP_SLICE_LIB))" SDC=$(TOP_SDC) $(TOP_GRT_RC) \
+	  ODB_FILE=$(TOP_RESULTS)/5_1_grt.odb OUT=$(TOP_FLOW_DIR)/estimate_wires.txt \
+	  $(LAYPNR) -threads 2 -exit flow/atc_top/estimate_wires.tcl > $(TOP_FLOW_DIR)/estimate_wires.log 2>&1 \
+	  || { tail -5 $(TOP_FLOW_DIR)/estimate_wires.log; exit 1; }
+	python3 flow/atc_top/estimate_wires.py --nets $(TOP_FLOW_DIR)/estimate_wires.txt --spef $(TOP_ECO_BEFORE_SPEF) \
+	  --title "Top: wire capacitance of each net, global-route estimate (5_1_grt.odb) against OpenRCX extraction of the routed layout before the ECO (eco_before.spef), SS; written by make top-estimate-wires" \
+	  --title "Layouts: 5_1_grt.odb of $$(date -u -r $(TOP_RESULTS)/5_1_grt.odb '+%F %H:%M') UTC, eco_before.spef of $$(date -u -r $(TOP_ECO_BEFORE_SPEF) '+%F %H:%M') UTC" \
+	  --title "A net is 'not from routes' where its global-route estimate equals its placement estimate" \
+	  > runs/atc_top_estimate_wires.txt
