@@ -42,3 +42,5 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-24 16:22,efc7413,atc_top,sign-off (run cut off by a machine shut-down after sign-off),OPEN (ir),110.8,0.0,10.6,not recorded,not recorded,0,199004.1,4955.7,83.16,sign-off excerpt kept in the clone,runs/records/release.rst
 2026-12-24 14:59,3672c2c,atc_slice,sign-off,PASS,79.4,0.0,12.0,36,0,0,20015.4,4727.0,52.68,grt.log; sign-off report.json,runs/records/release.rst
 2026-12-24 16:01,3672c2c,atc_top,sign-off,OPEN (ir),110.8,0.0,10.6,339,0,0,199004.1,4955.7,83.16,grt.log; sign-off report.json,runs/records/release.rst
+2026-12-24 18:11,23c60f5,atc_top,post-route ECO with repair_design after the global-route stage's timing repair (slew margin 15%),withdrawn: setup +45.8 ps (run 7 +88.5); correlation 493 of 500,45.8,0.0,13.2,306,0,not run,199004.1,not recorded,not recorded,grt.log; eco_report.txt; make top-correlation,runs/records/top_grt_design_repair.rst
+2026-12-24 18:16,23c60f5,atc_top,post-route ECO with repair_design after the global-route stage's timing repair (slew margin 25%),withdrawn: setup +21.8 ps (run 7 +88.5); correlation 494 of 500,21.8,0.0,10.6,490,0,not run,199004.1,not recorded,not recorded,grt.log; eco_report.txt; make top-correlation,runs/records/top_grt_design_repair.rst

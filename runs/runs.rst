@@ -102,5 +102,7 @@ Records
      - routed timing of the slice's ``local_rst_n`` at SS and FF: setup +142.5 ps, hold +42.6 ps
    * - ``runs/records/top_post_grt_repair.rst``
      - a second design-rule and timing repair after the top's global route withdrawn: setup +88.5 ps to +22.5 ps, correlation 497 to 492 of 500
+   * - ``runs/records/top_grt_design_repair.rst``
+     - design-rule repair after the top's global-route timing repair, at slew margins of 15% and 25%, withdrawn: correlation 493 and 494 of 500, setup +45.8 and +21.8 ps; causes of the misses
    * - ``runs/records/release.rst``
      - release runs of ``make signoff`` from an empty build folder
