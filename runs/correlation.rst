@@ -43,10 +43,11 @@ The three top misses are ``u_slice6/inv_addr[25]`` and ``u_slice7/inv_addr[25]``
 Their nets were buffered by the post-route ECO's ``repair_design`` after global route (on the path to ``u_slice6/inv_addr[25]``: ``load_slew21475`` and ``max_length21485``, read by ``make top-eco-path``), so the two stages time different buffering on them (``runs/records/eco_setup_keep.rst``).
 All three meet setup after extraction, the worst at +149.9 ps.
 In run 3 (commit 57ffe86), before the ECO kept the routed layout's setup slack, the top read 491 of 500, its misses through the same kind of ECO buffers.
-Two causes lie behind the misses (``runs/records/top_grt_design_repair.rst``, section Causes of the misses).
-The ECO's ``repair_design`` sizes drivers down where it buffers (108 of the 136 cells that run 7's ECO resized became smaller), on paths whose slack stays above the ECO's setup aim.
-The global-route estimate takes the placement estimate, not the global routes, for 2,138 of the 3,515 nets with a slice pin, so their detours are not seen at global route; the nets into all three misses are among them (``runs/atc_top_estimate_wires.txt``, ``make top-estimate-wires``).
-Three attempts to meet the target were made and withdrawn: a second design-rule and timing repair after global route (492 of 500), and design-rule repair alone after the global-route stage's timing repair at slew margins of 15% (493) and 25% (494); each cost routed setup (``runs/records/top_post_grt_repair.rst``, ``runs/records/top_grt_design_repair.rst``).
+The misses are paths that the post-route ECO's ``repair_design`` rebuffers against crosstalk on extraction (long wires, nets into or over the slices that need sharper edges), sizing drivers down as it buffers (108 of the 136 cells that run 7's ECO resized became smaller); their slack stays above the ECO's setup aim, so nothing restores them.
+A probe confirms it: run 7's ECO run once more without these noise cures (``set_signoff_parts -noise_cures 0``) leaves 500 of 500 within 10% (least -9.5%) at +90.3 ps setup.
+The flow keeps the noise cures, and the target stays missed (``runs/records/top_grt_design_repair.rst``, sections Causes of the misses and Probe).
+A second cause was found and is not removed: the global-route estimate takes the placement estimate, not the global routes, for 2,138 of the 3,515 nets with a slice pin, since the north row's pins start on a line of the global-route grid and their guides only touch them (``runs/atc_top_estimate_wires.txt``, ``make top-estimate-wires``).
+Four attempts were made and withdrawn (``runs/records/top_post_grt_repair.rst``, ``runs/records/top_grt_design_repair.rst``): a second design-rule and timing repair after global route (492 of 500, setup +22.5 ps); design-rule repair alone after the global-route stage's timing repair at slew margins of 15% (493, +45.8 ps) and 25% (494, +21.8 ps); and the north row one placement row lower, off the global-route grid (492, +96.4 ps, with 215 more tracks of global-route overflow).
 Every endpoint meets the 20 ps margin at global route at both levels, so the third result holds with nothing below the margin to test.
 
 The global-route estimate now follows the kit's OpenRCX rules (``rcx_patterns.rules`` of the platform), read by ``tools/estimate_rules.tcl`` after the layer values.

@@ -103,6 +103,6 @@ Records
    * - ``runs/records/top_post_grt_repair.rst``
      - a second design-rule and timing repair after the top's global route withdrawn: setup +88.5 ps to +22.5 ps, correlation 497 to 492 of 500
    * - ``runs/records/top_grt_design_repair.rst``
-     - design-rule repair after the top's global-route timing repair, at slew margins of 15% and 25%, withdrawn: correlation 493 and 494 of 500, setup +45.8 and +21.8 ps; causes of the misses
+     - attempts 2 to 4 at the top's correlation target, withdrawn (493, 494 and 492 of 500); causes of the misses; the ECO without noise cures reads 500 of 500 (probe, not kept)
    * - ``runs/records/release.rst``
      - release runs of ``make signoff`` from an empty build folder

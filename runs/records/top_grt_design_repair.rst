@@ -1,10 +1,10 @@
-Top: design-rule repair after the global-route stage's timing repair, at two slew margins (tried and withdrawn), and the causes of the correlation misses
-=====================================================================================================================================================
+Top: three more attempts at the correlation target (withdrawn), and the causes of the misses
+===========================================================================================
 
 The top's global-route estimate meets 497 of 500 endpoints within 10% of extraction on the final layouts, against the requirement of 500 (``runs/correlation.rst``, section Final layouts).
-This record holds the second and third attempts at the target, after the first in ``runs/records/top_post_grt_repair.rst``.
-Both were withdrawn.
-It also records what the runs showed of the misses' causes.
+This record holds the second, third and fourth attempts at the target, after the first in ``runs/records/top_post_grt_repair.rst``.
+All three were withdrawn.
+It also records what the runs showed of the misses' causes, and a probe that confirms the cause that remains.
 
 Runs
 ----
@@ -120,3 +120,67 @@ Neither a fresh ``global_route`` in the session, ``pin_access`` before the estim
 Counted by slice pin, the estimate leaves out the routes at 1,842 of the 2,024 pins of the four slices placed mirrored (MX, the north row) and at 827 of the 2,024 pins of the four in R0 (a session on ``5_1_grt.odb`` of run 7 that listed each slice pin's net).
 The estimate is laypnr's own; the flow sets no option that selects it.
 The global-route stage's repair reads the same estimate, so it does not see these detours either, and the ECO repairs them on extraction.
+
+Attempt 4: the north row one placement row lower
+-------------------------------------------------
+
+Reason: the second cause above.
+In ``5_1_grt.odb`` the global-route guides lie on a grid of 0.57 um gcells from the die origin.
+The north row's interface pins start at the row's lower edge, y 164.16 um, which is a line of that grid (288 gcells).
+The guide that reaches such a pin ends on the line and only touches the pin's shape (``u_slice2/mreq_vpn[17]``: pin from y 164.160 um, guide to y 164.160 um), and the estimate then leaves the net's routes out.
+The south row's pins end at y 152.28 um, inside a gcell, and their guides overlap them.
+A net that reaches a north-row pin is estimated without its routes whatever its other pins, so broadcast nets to both rows lose their routes too.
+
+Change, in a worktree of commit 1d067ec: ``flow/atc_top/geometry.tcl`` moves the north row down one placement row (0.27 um) where its lower edge falls on that grid.
+The central channel narrows from 11.88 um to 11.61 um and the die from 628.884 x 316.440 um to 628.884 x 316.170 um (198,834 um2); margins stay 11.88 um.
+``make top-eco top-correlation top-estimate-wires`` (``TOP_THREADS`` 6) rebuilt the top from its floorplan on run 7's slice views, on a copy of run 7's build folder, on 24 December 2026 at 19:35 UTC.
+
+.. list-table:: Top, slow corner
+   :header-rows: 1
+
+   * - Figure
+     - Run 7 (3672c2c)
+     - Attempt 4
+   * - Nets with a slice pin estimated from their routes (``make top-estimate-wires``)
+     - 1,377 of 3,515
+     - 2,983 of 3,518
+   * - Global-route overflow, tracks (last ``GRT-9010``)
+     - 339
+     - 554
+   * - Router DRC after detailed route
+     - 0
+     - 0
+   * - Setup before the ECO; slew violations against the limit
+     - +93.2 ps; 10
+     - +105.9 ps; 0
+   * - ECO's ``repair_design``: slew violations against the limit less 15%, long wires, nets into or over blocks that need sharper edges, buffers inserted
+     - 40, 57, 108, 154
+     - 17, 42, 77, 98
+   * - ECO: cells added, resized
+     - 233, 136
+     - 138, 84
+   * - Setup after the ECO; fast hold after the ECO
+     - +88.5 ps; +10.6 ps
+     - +96.4 ps; +13.3 ps
+   * - 500 worst endpoints within 10%
+     - 497 (least -11.4%)
+     - 492 (least -17.4%)
+
+The estimate now follows the routes of the slice nets; the 535 slice nets still left out have under 0.5 fF of wire each.
+The misses are the reset synchronizer ``u_core_reset_message_sync`` (``stage1`` and ``rst_n_sync`` at ``RESETN``, -17.4%) and ``fill_ppn[39]``, ``fill_ppn[0]`` and ``fill_ppn[33]`` of slices 0 and 1 (-10.5% to -15.8%).
+On the path to ``u_slice1/fill_ppn[39]`` the ECO inserted ``max_length23437``, ``load_slew23446`` and ``load_slew23455`` and changed ``load_slew11163``, ``rebuffer8354`` and ``rebuffer10263`` from BUFx3 to BUFx2: 1,241.4 ps estimated, 1,474.4 ps extracted, 122.5 ps of slack left.
+On the path from ``rst_n`` to ``stage1`` it changed ``rebuffer7565`` and ``load_slew16728`` from BUFx12f to BUFx2 and inserted ``load_slew23457``, ``load_slew23395`` and ``load_slew23396``.
+The change was not adopted: the target reads lower, global-route overflow rises by 215 tracks, and the die, the bump map and every top figure would move.
+Its sign-off was not run.
+
+Probe: the ECO without its noise cures
+--------------------------------------
+
+laypnr's ``repair_design`` also buffers nets against crosstalk: long wires, nets into or over hardened blocks that need sharper edges, and nets ahead of set or reset pins (``RSZ-0037``, ``RSZ-9972``, ``RSZ-9970``); no limit of the specification asks for these, and sign-off has no noise check.
+On extraction the ECO finds these from the wires' coupling, which the global-route estimate does not have.
+To confirm that they cause the misses that remain, run 7's ECO was run once more with ``set_signoff_parts -noise_cures 0`` ahead of its ``repair_design``, in a worktree copy of ``flow/common/eco.tcl`` (not kept), on run 7's layouts (24 December 2026, 19:46 UTC).
+Its ``repair_design`` then found the 38 slew violations against the limit less 15% and no noise cures, inserted 38 buffers and resized 6 cells; the ECO added 117 cells and resized 16, and ended at +90.3 ps setup and +10.6 ps fast hold.
+The correlation read 500 of 500 within 10% (median -0.5%, least -9.5%, most +6.2%).
+So the global-route estimate meets the target on run 7's layouts, and the misses are the paths that the ECO's noise cures rebuffer and size down after the estimate.
+The flow keeps the noise cures: turning a protection off to meet a measurement would weaken the design.
+The target stays missed at 497 of 500 with this cause.
