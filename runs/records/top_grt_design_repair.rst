@@ -116,8 +116,8 @@ On run 7's layouts, 2,138 of the 3,515 nets with a slice pin have a global-route
 Such a net with a detour is estimated as if it ran straight: ``_2650_``, from ``u_slice2/mreq_vpn[17]`` to a buffer 21 um away, has 130 um of guides on M6 and M7 and extracts at 17.9 fF against 4.13 fF estimated.
 Extracted over estimated wire capacitance has a 90th percentile of 1.31 on these nets and 1.16 on slice nets estimated from their routes; 22 of the former and 2 of the latter extract at over twice their estimate.
 The nets into the three run-7 misses (``net10284`` to ``inv_addr[25]`` of slices 6 and 7, ``net8271`` to ``fill_ppn[27]`` of slice 1) are among them, with 72 um and 98 um of guides against 70 um and 50 um of pin box.
-Neither a fresh ``global_route`` in the session, ``pin_access`` before the estimate, nor ``set_estimate_model openroad`` changed this.
-Counted by slice pin, the estimate leaves out the routes at 1,842 of the 2,024 pins of the four slices placed mirrored (MX, the north row) and at 827 of the 2,024 pins of the four in R0 (a session on ``5_1_grt.odb`` of run 7 that listed each slice pin's net).
+Neither a fresh ``global_route`` in the laypnr run that reads the database, ``pin_access`` before the estimate, nor ``set_estimate_model openroad`` changed this.
+Counted by slice pin, the estimate leaves out the routes at 1,842 of the 2,024 pins of the four slices placed mirrored (MX, the north row) and at 827 of the 2,024 pins of the four in R0 (a laypnr run on ``5_1_grt.odb`` of run 7 that listed each slice pin's net).
 The estimate is laypnr's own; the flow sets no option that selects it.
 The global-route stage's repair reads the same estimate, so it does not see these detours either, and the ECO repairs them on extraction.
 
