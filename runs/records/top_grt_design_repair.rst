@@ -1,5 +1,5 @@
 Top: three more attempts at the correlation target (withdrawn), and the causes of the misses
-===========================================================================================
+============================================================================================
 
 The top's global-route estimate meets 497 of 500 endpoints within 10% of extraction on the final layouts, against the requirement of 500 (``runs/correlation.rst``, section Final layouts).
 This record holds the second, third and fourth attempts at the target, after the first in ``runs/records/top_post_grt_repair.rst``.
