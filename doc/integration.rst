@@ -68,10 +68,12 @@ The block has one reset for each clock domain, both active low, both with asynch
    * - Port
      - Edge
      - Domain
+     - Minimum low time
      - Driven by
    * - ``rst_n``
      - south
      - ``clk``: slices, walker, invalidation controller, registers, AXI port
+     - 24 ns
      - the chip's reset, with the DMA engines and the AXI slave
    * - ``msg_rst_n``
      - west

@@ -1,5 +1,5 @@
 Top: design-rule repair after the global-route stage's timing repair (tried and withdrawn)
-========================================================================================
+==========================================================================================
 
 The top's three correlation misses (``runs/correlation.rst``, section Final layouts) run through buffers that the post-route ECO's ``repair_design`` adds after global route.
 A hook after the global-route stage's own repairs (``POST_GLOBAL_ROUTE_TCL``) ran ``repair_design`` and ``repair_timing`` a second time on the global-route estimate, so that the buffering would stand before the estimate is taken.
