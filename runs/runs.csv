@@ -46,3 +46,5 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-24 18:16,23c60f5,atc_top,post-route ECO with repair_design after the global-route stage's timing repair (slew margin 25%),withdrawn: setup +21.8 ps (run 7 +88.5); correlation 494 of 500,21.8,0.0,10.6,490,0,not run,199004.1,not recorded,not recorded,grt.log; eco_report.txt; make top-correlation,runs/records/top_grt_design_repair.rst
 2026-12-24 19:38,1d067ec,atc_top,to post-route ECO with the north row one placement row lower (die 628.884 x 316.170 um),not adopted: setup +96.4 ps (run 7 +88.5); correlation 492 of 500,96.4,0.0,13.3,554,0,not run,198834.3,not recorded,not recorded,grt.log; eco_report.txt; make top-correlation; make top-estimate-wires,runs/records/top_grt_design_repair.rst
 2026-12-24 19:46,1d067ec,atc_top,post-route ECO of run 7 without noise cures (probe),not kept: setup +90.3 ps; correlation 500 of 500,90.3,0.0,10.6,339,0,not run,199004.1,not recorded,not recorded,eco_report.txt; make top-correlation,runs/records/top_grt_design_repair.rst
+2026-12-24 20:26,e1c4997,atc_slice,sign-off,PASS,79.4,0.0,12.0,36,0,0,20015.4,4727.0,52.68,grt.log; sign-off report.json,runs/records/release.rst
+2026-12-24 21:34,e1c4997,atc_top,sign-off,OPEN (ir),110.8,0.0,10.6,339,0,0,199004.1,4955.7,83.16,grt.log; sign-off report.json,runs/records/release.rst

@@ -1,10 +1,11 @@
-Closure and release runs of commits 68a3c73 to 3672c2c
+Closure and release runs of commits 68a3c73 to e1c4997
 =======================================================
 
-Seven runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
+Eight runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
 The clone stood beside the repository's own checkout, so that sign-off's ``lock`` compared the locked limits.
 Release 1.0 records the fourth run.
-The seventh, on commit 3672c2c, is the one the README's figures come from, and release 1.1 records it.
+The seventh, on commit 3672c2c, is recorded by release 1.1.
+The eighth, on commit e1c4997, gave the same figures, and the README's figures name both.
 
 Inputs since the closure record (``runs/records/closure.rst``)
 --------------------------------------------------------------
@@ -165,3 +166,23 @@ Release runs of run 7
 
 Release 1.1 (tag ``v1.1``) is the commit that records run 7, with the row ``atc_top:ir`` open. The design is not signed off.
 The tag ``v1.0`` on the record of run 4 was made again on the same commit, since this checkout held no tags.
+
+Run 8, commit e1c4997
+---------------------
+
+Inputs since run 7 change no layout step: documents, run records, and the diagnostic target ``make top-estimate-wires`` (``runs/records/top_grt_design_repair.rst``), which ``make signoff`` does not run.
+Log: ``release_12.log`` beside the build folder (``build-release9``); own checks in ``build/logs/release_checks.log``.
+It started at 20:03:15 UTC on 2026-12-24 in a fresh clone with an empty build folder at the default thread counts, took 91 min 51 s, and ended with exit status 0.
+CI ran beside it on four pinned cores.
+
+* ``atc_slice``: SIGNOFF PASS, 28 checks (``runs/signoff_atc_slice.txt``), at 20:26 UTC. Every figure of the excerpt equals run 7's but the bench's run time.
+* ``atc_top``: SIGNOFF OPEN, 28 checks pass, ``ir`` open on the row ``atc_top:ir`` (``runs/signoff_atc_top.txt``), at 21:34 UTC. Every figure of the excerpt equals run 7's but the bench's run time: setup +110.8 ps, hold +10.6 ps, 14.3 mV VDD (2.0367%) and 10.9 mV VSS (1.5517%).
+* ``runs/signoff.csv``, which the run rewrites, came out unchanged.
+* The top's final DEF (``build/flow_top/atc_top_final.def``) is byte-identical to run 7's; the final GDS files of both levels differ from run 7's in their bytes, which was not studied further.
+* The top's ECO: 233 cells added, 136 resized, +93.2 ps before and +88.5 ps after; global route ends 339 tracks over the adjusted capacity; flat timing SS func +88.4 ps setup and +79.3 ps hold, FF func +36.7 ps hold; estimate against extraction 500 of 500 at the slice and 497 of 500 at the top, the same misses. Each as in run 7.
+* Every own check and bad-input case passed (``build/logs/release_checks.log``: 34 steps, no ``FAIL`` line).
+* Each content stamp was written once (16 first writes, no ``mv`` error).
+* CI (``.ci/run``, fresh clone of e1c4997 beside a copy of the locked limits, empty HOME, cores 11 to 14, 20:10 to 20:34 UTC, beside run 8): 15 of 15 steps pass in 1,459 s; the top's mutants check took 1,196 s.
+
+``make handoff`` ran after run 8 in the same clone and build folder (21:35 to 21:39 UTC, 4 min 34 s; ``handoff_12.log``): its manifest names commit e1c4997a77c2 with the run's generated ``runs/`` files as uncommitted changes, lists 132 lines, and every read-back and each of the six one-corner view sessions passes.
+``make handoff-cases`` (21:39 to 21:40 UTC, 38 s): each of its 10 cases fails as it must, and the target passes.
