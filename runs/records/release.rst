@@ -186,3 +186,13 @@ CI ran beside it on four pinned cores.
 
 ``make handoff`` ran after run 8 in the same clone and build folder (21:35 to 21:39 UTC, 4 min 34 s; ``handoff_12.log``): its manifest names commit e1c4997a77c2 with the run's generated ``runs/`` files as uncommitted changes, lists 132 lines, and every read-back and each of the six one-corner view sessions passes.
 ``make handoff-cases`` (21:39 to 21:40 UTC, 38 s): each of its 10 cases fails as it must, and the target passes.
+
+Release runs of run 8
+---------------------
+
+``signoff run CONFIG --release -j 6 --out build/signoff_release/NAME`` ran at each level after ``make handoff-cases``, in the same clone and build folder, one at a time; logs ``release_slice_12.log`` and ``release_top_12.log`` beside the build folder.
+
+* ``atc_slice``: SIGNOFF PASS, 29 checks, 17 minutes (21:40 to 21:57 UTC); ``record`` passes 20 of 20 items.
+* ``atc_top``: SIGNOFF FAIL, 29 checks pass, 67 minutes (21:57 to 23:04 UTC). Only ``ir`` fails, at 14.3 mV VDD (2.0367%) and 10.9 mV VSS (1.5517%); ``record`` passes 21 of 21 items and drc 3 of 3.
+
+Release 1.2 (tag ``v1.2``) is the commit that records run 8, with the row ``atc_top:ir`` open. The design is not signed off.
