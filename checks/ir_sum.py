@@ -3,7 +3,8 @@
 
 The slice's drop and the top's drop add, since the top's grid feeds the
 slice's pins. The requirement is 2% of the 0.7 V supply per rail for the sum;
-the plan splits it into 1.5% for the top and 0.5% for the slice.
+the specification (section Power and IR drop) splits it into 1.5% for the top
+and 0.5% for the slice.
 
     ir_sum.py SLICE_REPORT TOP_REPORT
 
@@ -74,7 +75,7 @@ def main():
         for level, drop in levels.items():
             limit = supply_mv * SHARE_PERCENT[level] / 100
             item(f"{rail} {level} share", drop <= limit,
-                 f"{drop:.3f} mV ({100 * drop / supply_mv:.3f} %), plan's share {limit:.2f} mV "
+                 f"{drop:.3f} mV ({100 * drop / supply_mv:.3f} %), specification's share {limit:.2f} mV "
                  f"({SHARE_PERCENT[level]} %)")
         total = levels["slice"] + levels["top"]
         limit = supply_mv * SUM_PERCENT / 100
