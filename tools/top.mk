@@ -235,14 +235,24 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.sha
 $(TOP_FLOW_DIR)/atc_top_final.def: $(TOP_STAMPS)/final.done flow/atc_top/write_def.tcl
 	TOP_DB=$(TOP_RESULTS)/6_final.odb TOP_DEF=$@ $(LAYPNR) -exit flow/atc_top/write_def.tcl > $@.log 2>&1
 
-# Final layout picture with its wiring, into runs/
+# Final layout pictures, into runs/: cells, slices and signal wiring with the
+# supply grid hidden (atc_top_final.png), and the supply grid alone with the
+# slices' outlines (atc_top_grid.png)
+TOP_PICTURE_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(TOP_SLICE_LEF))
+
 runs/atc_top_final.png: $(TOP_FLOW_DIR)/atc_top_final.def flow/common/draw_routed.tcl
-	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(abspath $(TOP_SLICE_LEF))" \
+	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_PICTURE_LEFS)" VIEW=signals \
 	  DEF_FILE=$< IMAGE=$(abspath $@) RESOLUTION=0.25 \
 	  $(OPENROAD) -no_splash -exit flow/common/draw_routed.tcl > $(TOP_FLOW_DIR)/atc_top_final_png.log 2>&1
 
+runs/atc_top_grid.png: $(TOP_FLOW_DIR)/atc_top_final.def flow/common/draw_routed.tcl
+	QT_QPA_PLATFORM=offscreen LEFS="$(TOP_PICTURE_LEFS)" VIEW=grid \
+	  DEF_FILE=$< IMAGE=$(abspath $@) RESOLUTION=0.25 \
+	  $(OPENROAD) -no_splash -exit flow/common/draw_routed.tcl > $(TOP_FLOW_DIR)/atc_top_grid_png.log 2>&1
+
 .PHONY: top-cts top-grt top-route top-final top-final-picture
-top-final-picture: runs/atc_top_final.png
+top-final-picture: runs/atc_top_final.png runs/atc_top_grid.png
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
