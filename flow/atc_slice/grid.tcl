@@ -1,12 +1,19 @@
 # The slice's M5 supply straps, shared by the power grid (pdn.tcl) and the
 # SRAM placement (macro_place.tcl).
 #
-# Each strap pair is VDD then VSS. pdngen puts the first VDD strap's centre
-# at the core's west edge plus the offset; the VSS strap's centre lies one
-# width plus the spacing further east.
+# Each strap pair is VSS then VDD. pdngen puts the first VSS strap's centre
+# at the core's west edge plus the offset; the VDD strap's centre lies one
+# width plus the spacing further east (the slice abstract of run 8: VSS
+# centre 0.57 um, VDD 0.762 um). The SRAM placement needs only the centres.
+#
+# Pitch 2.7 um (was 5.4 um): twice the straps halve the current that each
+# strap and its via stacks to the top's M8 carry. The top's static drop under
+# sign-off's load of each slice fell from 14.3 mV VDD and 10.9 mV VSS to
+# 8.87 mV and 6.13 mV, within the top's 10.50 mV (runs/ir.rst, section Slice
+# straps at a 2.7 um pitch).
 set ::slice_m5_width   0.12
 set ::slice_m5_spacing 0.072
-set ::slice_m5_pitch   5.4
+set ::slice_m5_pitch   2.7
 set ::slice_m5_offset  0.3
 
 # Centres of every M5 strap between two x positions, um
@@ -14,11 +21,11 @@ proc slice_m5_centres {core_left core_right} {
   set centres {}
   set step [expr {$::slice_m5_width + $::slice_m5_spacing}]
   for {set k 0} {1} {incr k} {
-    set vdd [expr {$core_left + $::slice_m5_offset + $k * $::slice_m5_pitch}]
-    if {$vdd > $core_right} {
+    set first [expr {$core_left + $::slice_m5_offset + $k * $::slice_m5_pitch}]
+    if {$first > $core_right} {
       break
     }
-    lappend centres $vdd [expr {$vdd + $step}]
+    lappend centres $first [expr {$first + $step}]
   }
   return $centres
 }
