@@ -343,11 +343,11 @@ The rule:
 
 * bumps of 16 um on M9;
 * columns 25 um apart that alternate ``VDD`` and ``VSS``, centred on the die's width, so each rail's bumps stand 50 um apart in x;
-* rows 50 um apart, centred on the die's height;
-* four M9 straps of 1.6 um under each column, of that column's rail only.
+* rows 50 um apart, centred on the die's height; the ``VSS`` rows 25 um above the ``VDD`` rows (specification, section Power and IR drop);
+* five M9 straps of 2 um under each column, 4.5 um apart, of that column's rail only.
 
-On the 628.884 x 316.440 um die the rule gives 25 columns from x = 14.442 um to 614.442 um, ``VDD`` first and last, and 7 rows from y = 8.220 um to 308.220 um.
-That is 91 ``VDD`` and 84 ``VSS`` bumps, as the header of ``flow/atc_top/power_sources.toml`` records (run L).
+On the 628.884 x 316.440 um die the rule gives 25 columns from x = 14.442 um to 614.442 um, ``VDD`` first and last, 7 ``VDD`` rows from y = 8.220 um to 308.220 um, and 6 ``VSS`` rows from y = 33.220 um to 283.220 um.
+That is 91 ``VDD`` and 72 ``VSS`` bumps, as the header of ``flow/atc_top/power_sources.toml`` records.
 The ``VSS`` columns end at x = 589.442 um, 25 um before the last ``VDD`` column.
 A new outline or a new bump rule changes these figures; the generator and its output are the reference, not this section.
 
@@ -366,11 +366,11 @@ The static IR drop limit is 2% of the supply for each rail, from the bumps to th
    * - Top
      - 1.5%
      - M8/M9 mesh from the bumps to the via stacks on each slice's M5 straps
-     - open: sign-off's ir check of the top does not pass yet (README, section Closed and open)
+     - 1.267% VDD (8.87 mV), 0.876% VSS (6.13 mV), run 9
    * - Slice
      - 0.5%
-     - M5 straps to the M1 rails
-     - 0.318% (2.228 mV), run S
+     - M5 straps of 0.12 um, one of each rail every 2.7 um, to the M1 rails
+     - 0.088% (0.619 mV VSS), run 9
    * - Package and bumps
      - not part of the 2%
      - the chip's
@@ -478,3 +478,6 @@ Runs
    * - S
      - the whole sign-off of ``atc_slice``: SIGNOFF PASS; its final DEF is byte for byte that of run L
      - 2f0c353, started 2026-12-23 21:17 UTC
+   * - 9
+     - ``make signoff`` from a fresh clone with an empty build folder, with the slice's M5 straps at 2.7 um: both levels SIGNOFF PASS (``runs/records/release.rst``, run 9). Only the IR shares above come from it; the other figures of these notes are those of the runs named with them
+     - 3c70b39, 2026-12-25 02:06 to 03:42 UTC

@@ -1124,7 +1124,7 @@ The static IR drop limit is 2% per rail in total, shared between the levels beca
      - M8/M9 mesh from the bumps to the via stacks on each slice's M5 straps: five 2 um M9 straps under each bump column, stacks of 6 cut rows
    * - Slice
      - 0.5%
-     - M5 straps to the M1 rails
+     - M5 straps of 0.12 um, one of each rail every 2.7 um, to the M1 rails
 
 Each SRAM is assumed to draw 3 mW, 96 mW for the 32.
 The planned power density is 1.1 to 1.65 W/mm² (an estimate), about 0.20 to 0.30 W over the 0.179 mm² die.
@@ -1254,7 +1254,7 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
    * - R11 one source point per bump
      - Power and IR drop
      - ``signoff`` ir at both levels, ``make check-ir`` for the sum per rail
-     - open: sources stand along the M9 straps under each pad; sign-off's analysis of commit 57ffe86 reads 2.04% VDD and 1.55% VSS at the top, at the slices' centre nodes where it injects each slice's current ('tool:' row); the stand-in, with each slice's current where its cells draw, passes
+     - shown: sources stand along the M9 straps under each pad; sign-off's ir of run 9 (commit 3c70b39) reads 1.267% VDD and 0.876% VSS at the top and 0.088% at the slice; the stand-in's sums per rail read 0.556% VDD and 0.748% VSS
    * - E1 installed entry with parked requests survives an invalidation
      - Invalidation in the slice
      - ``test=inval``
@@ -1294,7 +1294,7 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
    * - L6 sign-off's drop analysis loads each slice at its centre: 72% of a slice's current enters through the two of its 24 via rows nearest its centre row
      - Power and IR drop
      - ``signoff`` ir of the top
-     - open: listed in ``signoff/pending``
+     - fixed: the slice's M5 supply straps stand at a 2.7 um pitch, which halves each strap's and each stack's current; sign-off's ir of the top reads 1.267% VDD and 0.876% VSS (run 9 of ``make signoff``, commit 3c70b39), and the row is removed from ``signoff/pending``
    * - T1 completion waiting at ``rst_n`` alone
      - Resets, interface section Clocks and resets
      - ``test=reset``, cases ``core_traffic`` and ``reset_message_cpl_edge``

@@ -10,6 +10,7 @@ Final layouts
 -------------
 
 Run 7 of ``runs/records/release.rst``: ``make signoff`` on commit 3672c2c in a fresh clone with an empty build folder.
+Run 9 of the same record: ``make signoff`` on commit 3c70b39, whose slice has twice the M5 supply straps (``runs/ir.rst``); the committed ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt`` are run 9's.
 Its ``slice-correlation`` and ``top-correlation`` steps wrote ``runs/atc_slice_correlation.txt`` and ``runs/atc_top_correlation.txt`` on the final layouts, the post-route ECO included.
 Run 4, on commit 1026b47 with the same layout sources, gave the same figures in every row below.
 Endpoints are paired as section How endpoints are paired describes: each endpoint at the path group of its worst extracted slack, against the estimate's line of the same endpoint and group, compared on data arrival.
@@ -20,26 +21,37 @@ Endpoints are paired as section How endpoints are paired describes: each endpoin
    * - Result
      - Target
      - Run 7
+     - Run 9 (slice straps at 2.7 um)
    * - Slice, 500 worst setup endpoints
      - within 8%
      - 500 of 500 (median +0.4%, least -1.4%, most +6.1%), met
+     - 500 of 500 (median +0.4%, least -1.9%, most +5.0%), met
    * - Top, same set-up, not refitted
      - within 10%
      - 497 of 500 (median -0.5%, least -11.4%, most +6.5%), missed
+     - 494 of 500 (median -1.2%, least -12.0%, most +5.2%), missed
    * - Slice, meet the 20 ps margin at global route
      - each meets setup after extraction
      - 13,780 of 13,780 meet it; all meet setup; none below the margin
+     - the same
    * - Top, meet the 20 ps margin at global route
      - each meets setup after extraction
      - 13,357 of 13,357 meet it; all meet setup; none below the margin
+     - the same
    * - Slice, extracted less global-route slack at the 500 worst
      - recorded
      - median +6.2 ps, least -19.4 ps, most +73.6 ps
+     - median +7.2 ps, least -25.3 ps, most +64.2 ps
    * - Top, the same
      - recorded
      - median -12.1 ps, least -151.5 ps, most +82.1 ps
+     - median -16.4 ps, least -168.9 ps, most +69.2 ps
 
-The three top misses are ``u_slice6/inv_addr[25]`` and ``u_slice7/inv_addr[25]`` (-11.4%) and ``u_slice1/fill_ppn[27]`` (-11.1%).
+Run 9's six top misses are ``inv_addr[15]`` of slices 6 and 7 (-12.0%), ``fill_slice[2]`` of slices 0 and 1 (-11.3%) and ``fill_slice[0]`` of slices 0 and 1 (-10.3%); all meet setup after extraction.
+The paths to ``u_slice7/inv_addr[15]`` and ``u_slice1/fill_slice[2]`` run through ECO buffers added after global route (``max_length20472``, ``load_slew20497``; ``load_slew20471``, ``load_slew20526``) and through drivers that the ECO sized down (``make top-eco-path``, on build folder ``build-x1``, whose final top DEF is byte-identical to run 9's): 1,286.8 ps arrival before the ECO and 1,374.7 ps after, for ``inv_addr[15]``. The other four were not traced.
+The slices stand where they stood in run 7, so the slice-pin nets meet the global-route grid as ``runs/atc_top_estimate_wires.txt`` records.
+
+Run 7's three top misses are ``u_slice6/inv_addr[25]`` and ``u_slice7/inv_addr[25]`` (-11.4%) and ``u_slice1/fill_ppn[27]`` (-11.1%).
 Their nets were buffered by the post-route ECO's ``repair_design`` after global route (on the path to ``u_slice6/inv_addr[25]``: ``load_slew21475`` and ``max_length21485``, read by ``make top-eco-path``), so the two stages time different buffering on them (``runs/records/eco_setup_keep.rst``).
 All three meet setup after extraction, the worst at +149.9 ps.
 In run 3 (commit 57ffe86), before the ECO kept the routed layout's setup slack, the top read 491 of 500, its misses through the same kind of ECO buffers.

@@ -6,15 +6,182 @@ The top's share of the static drop is 1.5% of 0.7 V, 10.50 mV on each rail.
 State of the committed grid
 ---------------------------
 
-* The whole sign-off of the release run of commit 57ffe86 (via stacks of 6 cut rows, the 12-row stacks below withdrawn for rule M6.W.2) reads 14.3 mV VDD (2.04%) at ``u_slice3`` and 10.9 mV VSS (1.55%) at ``u_slice0``, both at the slices' centre nodes (``runs/records/release.rst``).
-* ``signoff run signoff/atc_top.toml --only ir`` on the same layouts, run again with signoff 1.6d (421 s), reads the same figures.
-* The same check on the layouts of run 4 (commit 1026b47), run again on 2026-12-24 with signoff 1.6d (``--only ir --out build/so_top_ir_retry6 -j 4``, 386 s), reads the same figures.
-* The whole sign-off of run 7 (commit 3672c2c, ``runs/records/release.rst``) reads the same figures.
-* The same check on the layouts of run 7, run again on 2026-12-24 at 17:56 UTC with signoff 1.6d (``--only ir --out build/so_top_ir_retry8 -j 4``, 448 s), reads the same figures: 2.0367% VDD at ``u_slice3`` (236.85, 82.08) um and 1.5517% VSS at ``u_slice0`` (82.434, 234.355) um.
-* M8 straps at a 3 um pitch passed sign-off's ``ir`` and broke the deck's rule M8.S.8; they were withdrawn (``runs/records/top_grid_m8_pitch.rst``).
-* The 'tool:' row ``atc_top:ir`` stays open; the stand-in, ``make check-ir``, passes.
+* The slice's M5 supply straps stand at a 2.7 um pitch, 0.12 um wide, 53 of each rail (commit 3c70b39; section Slice straps at a 2.7 um pitch). Before, 27 of each rail stood at a 5.4 um pitch.
+* ``signoff run signoff/atc_top.toml --only ir --out build/so_top_ir_x1 -j 4`` (signoff 1.6d, 492 s) on the layouts of that change reads 8.87 mV VDD (1.2673%) at ``u_slice3`` (236.85, 82.08) um and 6.13 mV VSS (0.87571%) at ``u_slice0`` (82.434, 234.356) um, against 10.50 mV: PASS.
+* The whole sign-off of run 9 (``make signoff`` on commit 3c70b39 in a fresh clone with an empty build folder, ``runs/records/release.rst``) reads the same figures, and ``atc_top`` is SIGNOFF PASS. Its final top DEF is byte-identical to that of the build above.
+* The stand-in of run 9 reads 3.144 mV VDD (0.449%) and 4.454 mV VSS (0.636%) at the top, 0.751 mV and 0.781 mV at the slice, and passes (``runs/ir_drop.txt``).
+* The row ``atc_top:ir`` is removed from ``signoff/pending``. The stand-in, ``make check-ir``, stays as an own check.
 
-The sections below record the grid study that led to the committed grid.
+Until commit 3c70b39 the whole sign-off read 14.3 mV VDD (2.04%) at ``u_slice3`` and 10.9 mV VSS (1.55%) at ``u_slice0``, in runs 3, 4, 7 and 8, and again with signoff 1.6d on the layouts of runs 4 and 7 (``--only ir``, 386 s and 448 s).
+M8 straps at a 3 um pitch passed sign-off's ``ir`` and broke the deck's rule M8.S.8; they were withdrawn (``runs/records/top_grid_m8_pitch.rst``).
+
+Slice straps at a 2.7 um pitch
+------------------------------
+
+Sign-off loads each slice copy with its run's power, and that current enters each of the slice's M5 straps at the slice's centre height (section How sign-off loads a slice).
+The attempt worked on the three largest terms of the path together: the slice's M5 strap, the M5-to-M8 via stacks, and the place of the stacks against the centre height.
+
+Prediction
+~~~~~~~~~~
+
+Each variant was built and analysed before any layout run, on run 8's routed top (build folder ``build-release9``, commit e1c4997):
+
+#. ``flow/atc_top/ir_variant_lef.py`` writes the slice abstract with the variant's straps (width and pitch; first strap, VSS-to-VDD step and height as built).
+#. ``flow/atc_top/ir_variant.tcl`` reads the top's final DEF with that abstract, removes the signal wires and ports, removes the grid (``pdngen -ripup``) and builds it anew from a grid script.
+   On the routed database the grid generator drops the bottom rail's VSS vias, which the flow's grid step keeps; the script leaves that rail and the cells of the bottom row out (600 cells: 566 fillers, 27 taps, 7 logic cells).
+#. OpenROAD's drop analysis runs on the written database with the inputs that sign-off's ir step wrote for run 8 (``build/signoff/atc_top/ir/NET.tcl``: the kit's sheet and cut resistances, each instance's power, each slice at 26.56 mW, the 1,092 VDD and 864 VSS bump points).
+
+On the committed grid this reads 14.3 mV VDD and 10.9 mV VSS, the whole sign-off's figures.
+Each variant took about 4 minutes on two threads.
+
+.. list-table:: Predicted worst drop at the top, mV
+   :header-rows: 1
+
+   * - Variant
+     - VDD
+     - VSS
+   * - Committed grid (straps 0.12 um at 5.4 um)
+     - 14.3
+     - 10.9
+   * - M8 at a 6.091 um pitch, offset 1.397 um: both rows' centre heights midway between a VDD and a VSS strap
+     - 13.6
+     - 11.2
+   * - Straps 0.12 um at 2.7 um
+     - 8.83
+     - 6.09
+   * - Straps 0.12 um at 2.7 um, M8 at 6.091 um as above
+     - 8.57
+     - 6.29
+   * - Straps 0.12 um at 1.8 um
+     - 6.84
+     - not analysed
+   * - Straps 0.24 um at 2.7 um
+     - 6.10
+     - 4.12
+   * - Straps 0.48 um at 5.4 um
+     - 7.80
+     - not analysed
+
+"Not analysed": the first version of the script left the bottom rail unconnected, and the analysis stopped on VSS (PSM-0069); those two variants were not run again.
+
+The three items of the attempt:
+
+#. A stack of each rail beside each row's centre height.
+   The two rows' centre heights (82.08 and 234.356 um) differ by 152.276 um, 25 times 6.091 um, so an M8 pitch of 6.091 um puts both at the same phase.
+   The grid generator centres each stack on its M8 strap, and two 2 um straps with 1 um between them leave each centre height 1.5 um from the nearest stack of each rail at best (now 0.92 to 2.08 um).
+   Predicted gain: 0.26 mV VDD, a loss of 0.20 mV VSS with the 2.7 um straps. Not adopted.
+   A grid of the slice's own M8 over each copy was not tried.
+#. More cuts at each crossing through separate M6 landings.
+   The grid generator gives a crossing one stack with one landing; separate landings would need a via generator of the project's own.
+   Not tried: the denser straps halve each stack's current instead (V5 to V7 on the VDD path: 1.83 to 0.70 mV, table below).
+#. Denser or wider straps.
+   Every such variant passes both rails in the prediction.
+   0.12 um at 2.7 um takes the least M5 of them and leaves 16% of the VDD share and 42% of the VSS share (prediction), so it was built.
+
+Drop by layer
+~~~~~~~~~~~~~
+
+``flow/atc_top/ir_path.py`` on the predictions' branch currents (committed grid against 0.12 um at 2.7 um):
+
+.. list-table:: Drop on the path to the worst slice node, mV
+   :header-rows: 1
+
+   * - Rail, pin
+     - File
+     - Path
+     - Slice M5
+     - V5 to V7
+     - M8
+     - V8
+     - M9
+   * - VDD ``u_slice3``, 5.4 um
+     - 14.26
+     - 13.07
+     - 5.93
+     - 1.91
+     - 2.64
+     - 0.12
+     - 2.47
+   * - VDD ``u_slice3``, 2.7 um
+     - 8.83
+     - 8.05
+     - 2.70
+     - 0.73
+     - 2.25
+     - 0.10
+     - 2.27
+   * - VSS ``u_slice0``, 5.4 um
+     - 10.88
+     - 9.76
+     - 5.71
+     - 3.31
+     - 0.67
+     - 0.04
+     - 0.04
+   * - VSS ``u_slice0``, 2.7 um
+     - 6.09
+     - 5.50
+     - 3.08
+     - 1.77
+     - 0.55
+     - 0.08
+     - 0.02
+
+The strap term falls to 45% and 54%, and the stacks to 38% and 53%.
+M8 and M9 keep 4.5 mV of the VDD path; the bump pattern and the M8 straps are unchanged.
+
+Cost
+~~~~
+
+Build folder ``build-x1``: a copy of run 8's build folder, in which the stamps ran again every stage whose inputs changed (the slice from its floorplan, the top from synthesis, since the slice's views changed), at the default thread counts (``make slice-place slice-final slice-eco slice-views``, ``make top-final top-eco``).
+
+.. list-table:: Global route (``5_1_grt.log``), resources and the router's congestion total
+   :header-rows: 1
+
+   * - Layer
+     - Run 8
+     - Straps at 2.7 um
+   * - Slice M3
+     - 497,981; 24
+     - 477,932; 121
+   * - Slice M4
+     - 376,642; 8
+     - 359,738; 10
+   * - Slice M5 (usage)
+     - 490,000; 8 (16.90%)
+     - 438,550; 90 (17.60%)
+   * - Slice, tightest area
+     - 111%, 1.1% of the die over 100%
+     - 111%, 1.8% of the die over 100%
+   * - Top M6
+     - 3,551,500; 166
+     - 3,476,508; 199
+   * - Top M7
+     - 3,645,485; 29
+     - 3,627,283; 54
+   * - Top, tightest area
+     - 112%
+     - 111%
+   * - Slice, tracks over the adjusted capacity at the end (last GRT-9010)
+     - 36 on 34 edges
+     - 224 on 218 edges
+   * - Top, the same
+     - 339 on 329 edges
+     - 631 on 601 edges
+
+The slice's M5 loses 10.5% of its resources to the straps, and M3 and M4 4% and 4.5% to the M2-to-M5 via stacks.
+The top's M6 loses 2.1% and M7 0.5% to the doubled stacks over the slices.
+Every such edge still has free tracks (GRT-9010). Both levels route with no router violation.
+The slice's ECO reads slow setup +66.3 ps and fast hold +13.2 ps (run 8: +77.4 and +12.2 ps); the top's ECO +73.6 ps and +13.8 ps (run 8: +88.5 and +10.6 ps).
+
+Checks of build-x1
+~~~~~~~~~~~~~~~~~~
+
+* ``signoff run signoff/atc_slice.toml -j 6 --out build/signoff/atc_slice`` (17 min 47 s, not recorded): SIGNOFF PASS, 29 passed; setup +82.9 ps, hold +5.5 ps (FF, input ``req_va[9]``), power 26.705 mW, the slice's own drop 0.619 mV VSS (0.088%; run 8: 0.289%).
+* ``--only ir`` of the top: 8.87 mV VDD, 6.13 mV VSS, PASS (above). The prediction was within 0.5% on both rails.
+* ``signoff run signoff/atc_top.toml --only drc --out build/so_top_drc_x1 -j 12`` (48 min 24 s, beside run 9): PASS, 3 of 3 items, in 404 of the die's 2,016 windows; 231,495 markers in 16 rules that stock blocks break too are not judged.
+
+The sections below record the earlier grid study: the M9 straps, the VSS bump offset and the 6-row stacks.
 After the changes below, sign-off's ir reads 12.8 mV VDD (1.83%) at the centre node of ``u_slice5`` and 9.15 mV VSS (1.31%) at that of ``u_slice0``.
 Every top cell is within the share in the same analysis: 3.83 mV VDD (0.55%) and 5.65 mV VSS (0.81%).
 The stand-in, which loads each slice where its cells draw, passes at 2.885 mV VDD (0.412%) and 3.882 mV VSS (0.555%).

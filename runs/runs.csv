@@ -48,3 +48,11 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-24 19:46,1d067ec,atc_top,post-route ECO of run 7 without noise cures (probe),not kept: setup +90.3 ps; correlation 500 of 500,90.3,0.0,10.6,339,0,not run,199004.1,not recorded,not recorded,eco_report.txt; make top-correlation,runs/records/top_grt_design_repair.rst
 2026-12-24 20:26,e1c4997,atc_slice,sign-off,PASS,79.4,0.0,12.0,36,0,0,20015.4,4727.0,52.68,grt.log; sign-off report.json,runs/records/release.rst
 2026-12-24 21:34,e1c4997,atc_top,sign-off,OPEN (ir),110.8,0.0,10.6,339,0,0,199004.1,4955.7,83.16,grt.log; sign-off report.json,runs/records/release.rst
+2026-12-25 01:31,e1c4997 (run 8 layouts),atc_top,"IR prediction, grid rebuilt on run 8's routed top (ir_variant.tcl), slice straps 0.12 um at 2.7 um","predicted 8.83 mV VDD, 6.09 mV VSS",n/a,n/a,n/a,n/a,n/a,n/a,199004.1,n/a,n/a,scratch analysis on two threads,runs/ir.rst
+2026-12-25 01:26,68f2632 + slice strap pitch 2.7 um (uncommitted; 3c70b39 differs in comments),atc_slice,to post-route ECO (build-x1),ECO setup +66.3 ps,66.3,0.0,13.2,224,0,not run,20015.4,not recorded,not recorded,eco_report.txt; 5_1_grt.log,runs/ir.rst
+2026-12-25 01:37,68f2632 + slice strap pitch 2.7 um (uncommitted; 3c70b39 differs in comments),atc_top,to post-route ECO (build-x1),ECO setup +73.6 ps,73.6,0.0,13.8,631,0,not run,199004.1,not recorded,not recorded,eco_report.txt; 5_1_grt.log,runs/ir.rst
+2026-12-25 01:50,68f2632 + slice strap pitch 2.7 um (uncommitted; 3c70b39 differs in comments),atc_slice,sign-off (not recorded),PASS,82.9,0.0,5.5,224,0,0,20015.4,4757.9,not recorded,sign-off report.json (build-x1),runs/ir.rst
+2026-12-25 02:03,68f2632 + slice strap pitch 2.7 um (uncommitted; 3c70b39 differs in comments),atc_top,sign-off (ir),"PASS (8.87 mV VDD, 6.13 mV VSS)",not run,not run,not run,631,not run,not run,199004.1,not recorded,not recorded,sign-off report.json (build-x1),runs/ir.rst
+2026-12-25 02:53,68f2632 + slice strap pitch 2.7 um (uncommitted; 3c70b39 differs in comments),atc_top,sign-off (drc),PASS,not run,not run,not run,631,0,0,199004.1,not recorded,not recorded,sign-off report.json (build-x1),runs/ir.rst
+2026-12-25 02:36,3c70b39,atc_slice,sign-off,PASS,82.9,0.0,5.5,224,0,0,20015.4,4757.9,52.84,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-25 03:42,3c70b39,atc_top,sign-off,PASS,93.0,0.0,13.0,631,0,0,199004.1,4882.8,83.12,flow 6_report; sign-off report.json,runs/records/release.rst

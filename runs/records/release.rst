@@ -1,11 +1,12 @@
-Closure and release runs of commits 68a3c73 to e1c4997
+Closure and release runs of commits 68a3c73 to 3c70b39
 =======================================================
 
-Eight runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
+Nine runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
 The clone stood beside the repository's own checkout, so that sign-off's ``lock`` compared the locked limits.
 Release 1.0 records the fourth run.
 The seventh, on commit 3672c2c, is recorded by release 1.1.
-The eighth, on commit e1c4997, gave the same figures, and the README's figures name both.
+The eighth, on commit e1c4997, gave the same figures, and release 1.2 records it.
+The ninth, on commit 3c70b39, has the slice's M5 straps at 2.7 um; both levels are SIGNOFF PASS, release 1.3 records it, and the README's figures name it.
 
 Inputs since the closure record (``runs/records/closure.rst``)
 --------------------------------------------------------------
@@ -196,3 +197,26 @@ Release runs of run 8
 * ``atc_top``: SIGNOFF FAIL, 29 checks pass, 67 minutes (21:57 to 23:04 UTC). Only ``ir`` fails, at 14.3 mV VDD (2.0367%) and 10.9 mV VSS (1.5517%); ``record`` passes 21 of 21 items and drc 3 of 3.
 
 Release 1.2 (tag ``v1.2``) is the commit that records run 8, with the row ``atc_top:ir`` open. The design is not signed off.
+
+Run 9, commit 3c70b39
+---------------------
+
+Inputs since run 8 that a layout step reads: the slice's M5 supply straps at a 2.7 um pitch (``flow/atc_slice/grid.tcl``), and ``signoff/pending`` emptied (``runs/ir.rst``, section Slice straps at a 2.7 um pitch).
+Also new: the top's pictures (``flow/common/draw_routed.tcl``, ``tools/top.mk``), the wording of ``checks/ir_sum.py``, and the prediction scripts ``flow/atc_top/ir_variant.tcl`` and ``flow/atc_top/ir_variant_lef.py``, which ``make signoff`` does not run.
+Log: ``release_13.log`` beside the build folder (``build-release10``); own checks in ``build/logs/release_checks.log``.
+It started at 02:06:58 UTC on 2026-12-25 in a fresh clone with an empty build folder at the default thread counts, took 95 min 55 s, and ended with exit status 0.
+An ``--only drc`` run of the top on build folder ``build-x1`` and, for its first 26 minutes, CI ran beside it.
+
+* ``atc_slice``: SIGNOFF PASS, 28 checks (``runs/signoff_atc_slice.txt``), at 02:36 UTC. Setup +82.9 ps, hold +5.5 ps (FF, input ``req_va[9]``), 26.71 mW, its own drop 0.619 mV VSS (0.088%), utilisation 52.84%, mutants 30 of 30 and 20 of 20.
+* ``atc_top``: SIGNOFF PASS, 29 checks (``runs/signoff_atc_top.txt``), at 03:42 UTC. Setup +93.0 ps, hold +13.0 ps, 226.84 mW, drop 8.87 mV VDD (1.2673%) and 6.13 mV VSS (0.87571%), drc 3 of 3 in 404 of 2,016 windows, mutants 28 of 30 and 19 of 20, the same survivors as run 8.
+* ``runs/signoff.csv``, which the run rewrites, holds run 9's figures; the commit that records run 9 holds it.
+* The final DEFs of both levels are byte-identical to those of build folder ``build-x1`` (``runs/ir.rst``), built from the same sources with the old comments of ``flow/atc_slice/grid.tcl``.
+* The top's ECO: 436 cells added, 446 resized, +78.9 ps before and +73.6 ps after, fast hold +13.8 ps; global route ends 631 tracks over the adjusted capacity; flat timing SS func +138.1 ps setup and +55.8 ps hold, FF func +27.8 ps hold; estimate against extraction 500 of 500 at the slice and 494 of 500 at the top (``runs/correlation.rst``).
+* The stand-in (``make check-ir``): top 3.144 mV VDD and 4.454 mV VSS, slice 0.751 and 0.781 mV, sums 3.895 and 5.235 mV against 14.00 mV; it passes, and ``make check-cases-ir`` fails on both bad inputs as it must.
+* Every own check and bad-input case passed (``build/logs/release_checks.log``: 34 steps, no ``FAIL`` line).
+* Each content stamp was written once (16 first writes, no ``mv`` error).
+* CI (``.ci/run``, fresh clone of 3c70b39, empty HOME, cores 11 to 14, from 02:07 UTC, beside run 9 and the ``--only drc`` run): 15 of 15 steps pass in 1,565 s; the top's mutants check took 1,213 s. No copy of the locked limits stood beside the clone.
+
+``make handoff`` ran after run 9 in the same clone and build folder (03:42 to 03:47 UTC, 4 min 59 s; ``handoff_13.log``): its manifest names commit 3c70b391be08 with the run's generated ``runs/`` files as uncommitted changes, lists 132 lines, and every read-back and each of the six one-corner view sessions passes.
+``make handoff-cases`` (03:47 to 03:48 UTC, 39 s): each of its 10 cases fails as it must, and the target passes.
+
