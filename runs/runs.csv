@@ -56,3 +56,5 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-25 02:53,68f2632 + slice strap pitch 2.7 um (uncommitted; 3c70b39 differs in comments),atc_top,sign-off (drc),PASS,not run,not run,not run,631,0,0,199004.1,not recorded,not recorded,sign-off report.json (build-x1),runs/ir.rst
 2026-12-25 02:36,3c70b39,atc_slice,sign-off,PASS,82.9,0.0,5.5,224,0,0,20015.4,4757.9,52.84,flow 6_report; sign-off report.json,runs/records/release.rst
 2026-12-25 03:42,3c70b39,atc_top,sign-off,PASS,93.0,0.0,13.0,631,0,0,199004.1,4882.8,83.12,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-25 04:04,3c70b39,atc_slice,sign-off --release on run 9's layouts,PASS (29 checks; record 20 of 20),82.9,0.0,5.5,224,0,0,20015.4,4757.9,52.84,release_slice_13.log,runs/records/release.rst
+2026-12-25 05:04,3c70b39,atc_top,sign-off --release on run 9's layouts,PASS (30 checks; record 21 of 21),93.0,0.0,13.0,631,0,0,199004.1,4882.8,83.12,release_top_13.log,runs/records/release.rst

@@ -220,3 +220,13 @@ An ``--only drc`` run of the top on build folder ``build-x1`` and, for its first
 ``make handoff`` ran after run 9 in the same clone and build folder (03:42 to 03:47 UTC, 4 min 59 s; ``handoff_13.log``): its manifest names commit 3c70b391be08 with the run's generated ``runs/`` files as uncommitted changes, lists 132 lines, and every read-back and each of the six one-corner view sessions passes.
 ``make handoff-cases`` (03:47 to 03:48 UTC, 39 s): each of its 10 cases fails as it must, and the target passes.
 
+Release runs of run 9
+---------------------
+
+``signoff run CONFIG --release -j 6 --out build/signoff_release/NAME`` ran at each level after ``make handoff-cases``, in the same clone and build folder, one at a time; logs ``release_slice_13.log`` and ``release_top_13.log`` beside the build folder.
+
+* ``atc_slice``: SIGNOFF PASS, 29 checks, 16 minutes (03:48 to 04:04 UTC); ``record`` passes 20 of 20 items.
+* ``atc_top``: SIGNOFF PASS, 30 checks, 60 minutes (04:04 to 05:04 UTC); ``ir`` passes at 8.87 mV VDD and 6.13 mV VSS, ``record`` 21 of 21 items, drc 3 of 3.
+
+Release 1.3 (tag ``v1.3``) is the commit that records run 9 and these release runs. Both levels are signed off.
+
