@@ -13,6 +13,11 @@ Prints how far the estimated arrival lies from the extracted one at the
 COUNT worst extracted endpoints, then the stage-margin result: how many
 endpoints meet the global-route setup margin and whether each of them meets
 setup after extraction, and the slack at both stages for the COUNT worst.
+
+The last line is the verdict, and the exit code 1 unless every one of the
+COUNT worst endpoints lies within the limit. A report that can't be judged
+(a missing file, a line of the endpoint section not read, fewer than COUNT
+endpoints, one of them without an estimate) ends in a verdict that fails.
 """
 
 import argparse
@@ -21,16 +26,29 @@ import statistics
 import sys
 
 GROUP = re.compile(r"^max_delay/setup group (.+?)\s*$")
-LINE = re.compile(r"^(\S+)\s+(?:\(\S+\)\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)")
+LINE = re.compile(r"^(\S+)\s+(?:\(\S+\)\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+\((MET|VIOLATED)\)\s*$")
+HEADING = re.compile(r"^\s*(Required\s+Actual|Endpoint\s+Delay\s+Delay\s+Slack|-+)?\s*$")
 
 
-# (group, endpoint) -> (arrival, slack), from the endpoint section only
+def cannot_judge(reason):
+    print()
+    print(f"verdict: not judged, {reason} FAIL")
+    sys.exit(f"correlate: {reason}")
+
+
+# (group, endpoint) -> (arrival, slack), from the endpoint section only.
+# The tool's log comes before the first path group; from there on every line
+# is an endpoint, a heading or blank.
 def endpoints(path):
     found = {}
     group = None
-    unparsed = 0
-    with open(path) as handle:
-        for line in handle:
+    unparsed = []
+    try:
+        handle = open(path)
+    except OSError as error:
+        cannot_judge(f"{path}: {error.strerror}")
+    with handle:
+        for number, line in enumerate(handle, 1):
             if line.startswith("detail: "):
                 break
             match = GROUP.match(line)
@@ -38,27 +56,35 @@ def endpoints(path):
                 group = match.group(1)
                 continue
             match = LINE.match(line)
+            if match and group is None:
+                cannot_judge(f"{path}: endpoint line before any path group")
             if match:
-                if group is None:
-                    sys.exit(f"correlate: {path}: endpoint line before any path group")
-                found[(group, match.group(1))] = (float(match.group(3)), float(match.group(4)))
-            elif re.search(r"\((MET|VIOLATED)\)\s*$", line):
-                unparsed += 1
+                key = (group, match.group(1))
+                if key in found:
+                    cannot_judge(f"{path}: {key[1]} twice in group {group}")
+                found[key] = (float(match.group(3)), float(match.group(4)))
+            elif group is not None and not HEADING.match(line):
+                unparsed.append(number)
     if unparsed:
-        sys.exit(f"correlate: {path}: {unparsed} endpoint lines not read")
+        cannot_judge(f"{path}: line {unparsed[0]} not read ({len(unparsed)} unread in the endpoint section)")
     if not found:
-        sys.exit(f"correlate: {path}: no endpoint lines")
+        cannot_judge(f"{path}: no endpoint lines")
     return found
 
 
 # Setup margin of one stage from flow/tech/stage_margins.txt
 def stage_margin(path, stage):
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if words and not words[0].startswith("#") and words[0] == stage:
-                return float(words[1])
-    sys.exit(f"correlate: {path} has no stage {stage}")
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#") and words[0] == stage:
+                    return float(words[1])
+    except OSError as error:
+        cannot_judge(f"{path}: {error.strerror}")
+    except (IndexError, ValueError):
+        cannot_judge(f"{path}: stage {stage} without a margin")
+    cannot_judge(f"{path} has no stage {stage}")
 
 
 def main():
@@ -72,6 +98,8 @@ def main():
     parser.add_argument("--title", action="append", default=[], help="header line, repeatable")
     args = parser.parse_args()
 
+    for line in args.title:
+        print(f"# {line}")
     estimated = endpoints(args.estimated)
     extracted = endpoints(args.extracted)
     margin = stage_margin(args.margins, args.stage)
@@ -85,29 +113,34 @@ def main():
     missing = [name for name in order if (worst[name][0], name) not in estimated]
     only_estimated = [key for key in estimated if key not in extracted]
 
-    for line in args.title:
-        print(f"# {line}")
     print(f"endpoints: {len(worst)} after extraction, {len(missing)} of them not in the estimate, "
           f"{len(only_estimated)} endpoint and group pairs only in the estimate")
 
-    # Arrival error at the COUNT worst
-    selected = [name for name in order if name not in missing][:args.count]
+    # Arrival error at the COUNT worst; each of them must have an estimate and
+    # an arrival after extraction to be judged
+    selected = order[:args.count]
+    if len(selected) < args.count:
+        cannot_judge(f"{len(selected)} endpoints after extraction, fewer than {args.count}")
+    unestimated = [name for name in selected if name in missing]
+    if unestimated:
+        cannot_judge(f"{len(unestimated)} of the {args.count} worst endpoints not in the estimate, first {unestimated[0]}")
+    unmeasured = [name for name in selected if worst[name][1] <= 0]
+    if unmeasured:
+        cannot_judge(f"{len(unmeasured)} of the {args.count} worst endpoints with no positive arrival, first {unmeasured[0]}")
     rows = []
     for name in selected:
         group, arrival, slack = worst[name]
         estimate_arrival, estimate_slack = estimated[(group, name)]
-        error = 100.0 * (estimate_arrival - arrival) / arrival if arrival > 0 else float("nan")
+        error = 100.0 * (estimate_arrival - arrival) / arrival
         rows.append((name, group, estimate_arrival, arrival, error, estimate_slack, slack))
-    errors = [row[4] for row in rows if row[4] == row[4]]
-    if not errors:
-        sys.exit("correlate: no endpoint with a positive arrival in both reports")
+    errors = [row[4] for row in rows]
     within = sum(1 for error in errors if abs(error) <= args.limit_pct)
     print()
     print(f"arrival, estimate against extraction, at the {len(rows)} worst extracted setup endpoints")
     print(f"  error: median {statistics.median(errors):+.1f}%, mean {statistics.mean(errors):+.1f}%, "
           f"least {min(errors):+.1f}%, most {max(errors):+.1f}%")
     print(f"  within {args.limit_pct:g}%: {within} of {len(errors)}")
-    outside = [row for row in rows if row[4] == row[4] and abs(row[4]) > args.limit_pct]
+    outside = [row for row in rows if abs(row[4]) > args.limit_pct]
     # The 20 furthest out; the table below holds every one
     for name, group, estimate_arrival, arrival, error, _, _ in sorted(outside, key=lambda row: -abs(row[4]))[:20]:
         print(f"  outside: {error:+6.1f}%  {name}  ({group})  estimate {estimate_arrival:.1f} ps, extraction {arrival:.1f} ps")
@@ -147,6 +180,11 @@ def main():
     for name, group, estimate_arrival, arrival, error, estimate_slack, slack in rows:
         print(f"{estimate_slack:10.1f} {slack:10.1f} {estimate_arrival:9.1f} {arrival:9.1f} {error:+6.1f}%  {name} ({group})")
 
+    met = within == args.count
+    print()
+    print(f"verdict: {within} of the {args.count} worst endpoints within {args.limit_pct:g}% {'PASS' if met else 'FAIL'}")
+    return 0 if met else 1
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
