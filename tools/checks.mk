@@ -404,10 +404,32 @@ check-cases-ir:
 	$(call check_must_fail,$(CASES2_OUT)/ir_loads_cut.log,VDD loads,\
 	  $(subst IR_LOADS=$(IR_SLICE_LOADS),IR_LOADS=$(IR_CUT_LOADS),$(subst $(IR_OUT)/ir_top.txt,$(CASES2_OUT)/ir_top_cut.txt,$(IR_TOP))))
 
+# The slice's extracted endpoint report with the worst endpoint's arrival a
+# fifth higher, with that endpoint's line cut short, and with 400 endpoints.
+# Needs the reports of make slice-correlation.
+CORRELATE_CASES_OUT = $(CASES_OUT)/correlate
+CORRELATE_ENDPOINTS = build/flow_slice/endpoints
+CORRELATE = python3 flow/tech/correlate.py --estimated $(CORRELATE_ENDPOINTS)_estimated.txt \
+  --limit-pct 8 --margins flow/tech/stage_margins.txt --extracted
+
+.PHONY: check-cases-correlate
+check-cases-correlate:
+	mkdir -p $(CORRELATE_CASES_OUT)
+	for case in beyond unparsed short; do \
+	  python3 tests/cases/correlate_bad_endpoints.py $$case $(CORRELATE_ENDPOINTS)_extracted.txt \
+	    $(CORRELATE_CASES_OUT)/$$case.txt || exit 1; \
+	done
+	$(call check_must_fail,$(CORRELATE_CASES_OUT)/beyond.log,verdict: 499 of the 500,\
+	  $(CORRELATE) $(CORRELATE_CASES_OUT)/beyond.txt)
+	$(call check_must_fail,$(CORRELATE_CASES_OUT)/unparsed.log,verdict: not judged.*not read,\
+	  $(CORRELATE) $(CORRELATE_CASES_OUT)/unparsed.txt)
+	$(call check_must_fail,$(CORRELATE_CASES_OUT)/short.log,verdict: not judged.*fewer than 500,\
+	  $(CORRELATE) $(CORRELATE_CASES_OUT)/short.txt)
+
 check-cases:
 	status=0; \
 	for target in check-cases-slice check-cases-top check-cases-vt check-cases-reset-x check-cases-reset-random \
-	    check-cases-scan check-cases-flat check-cases-ir; do \
+	    check-cases-scan check-cases-flat check-cases-ir check-cases-correlate; do \
 	  $(MAKE) --no-print-directory -f tools/checks.mk $$target || status=1; \
 	done; \
 	exit $$status

@@ -32,13 +32,28 @@ CHECK_STEPS = check-floorplan-slice check-floorplan-top check-vt check-reset-x r
 # Steps that read the sign-off runs' power files and reports
 AFTER_STEPS = check-ir check-cases-ir check-excerpts signoff-excerpts ir-rows
 
+# Listed misses: a layout step that fails for a known reason of the design
+# stands in signoff/pending under its name or under the level's key
+# (top-correlation or atc_top_correlation). It prints LISTED with the row's
+# reason and does not fail the target. A listed step that passes fails it, so
+# that the list is kept up to date.
+# $(call listed_reason,STEP)
+listed_reason = sed -n -E "s/^($(1)|atc_$$(echo $(1) | tr - _))[[:space:]]+//p" signoff/pending
+
 .PHONY: signoff signoff-slice signoff-top
 signoff:
 	mkdir -p build/logs
 	status=0; \
 	for step in $(LAYOUT_STEPS); do \
 	  echo "== $$step"; \
-	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
+	  reason=$$($(call listed_reason,$$step)); \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    if [ -n "$$reason" ]; then echo "FAIL $$step: passes but is listed in signoff/pending"; status=1; fi; \
+	  elif [ -n "$$reason" ]; then \
+	    echo "LISTED $$step: $$reason"; \
+	  else \
+	    echo "FAIL $$step"; status=1; \
+	  fi; \
 	done; \
 	( for step in $(CHECK_STEPS); do \
 	    echo "== $$step"; \

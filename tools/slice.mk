@@ -219,7 +219,8 @@ slice-clock-report: $(SLICE_FLOW)/clock_report_SS.txt $(SLICE_FLOW)/clock_report
 # global-route stage margin against setup after extraction. It times the
 # layouts as they stand and reruns no stage. The estimate is the global-route
 # stage's: the layer values, then the kit's extraction rules
-# (tools/estimate_rules.tcl).
+# (tools/estimate_rules.tcl). The target fails unless all 500 lie within 8%;
+# the report is written either way and ends in its verdict.
 
 SLICE_ENDPOINTS = LIB_FILES="$(SLICE_SS_LIBS) $(SLICE_MACRO_LIBS)" SDC=$(SLICE_SDC) \
   ENDPOINTS=100000 DETAIL_PINS=req_ready
@@ -236,4 +237,5 @@ slice-correlation: $(TECH_DIR)/layer_rc.tcl tools/estimate_rules.tcl flow/common
 	  --title "Layouts: 5_1_grt.odb of $$(date -u -r $(SLICE_RES)/5_1_grt.odb '+%F %H:%M') UTC, 6_final.spef of $$(date -u -r $(SLICE_RES)/6_final.spef '+%F %H:%M') UTC" \
 	  --title "Layer values: $$(sed -n 2p $(TECH_DIR)/layer_rc.tcl | cut -c3-)" \
 	  --title "Global-route estimate: the layer values, then the kit's extraction rules $(PLATFORM_DIR)/rcx_patterns.rules (tools/estimate_rules.tcl), as the flow's global-route stage" \
-	  > runs/atc_slice_correlation.txt
+	  > runs/atc_slice_correlation.txt; \
+	status=$$?; grep '^verdict: ' runs/atc_slice_correlation.txt; exit $$status

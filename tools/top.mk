@@ -294,6 +294,8 @@ top-cells: $(TOP_SYN)/cells.txt
 # extraction. It times the layouts as they stand and reruns no stage. The
 # estimate is the global-route stage's: the layer values and the top's clock
 # wire values, then the kit's extraction rules (tools/estimate_rules.tcl).
+# The target fails unless all 500 lie within 10%; the report is written either
+# way and ends in its verdict.
 
 TOP_ENDPOINTS = LIB_FILES="$(TOP_LIBS) $(abspath $(TOP_SLICE_LIB))" SDC=$(TOP_SDC) \
   ENDPOINTS=100000 DETAIL_PINS="u_slice0/rst_n dma1_req_ready"
@@ -312,7 +314,8 @@ top-correlation: $(TECH_DIR)/layer_rc.tcl tools/estimate_rules.tcl flow/common/r
 	  --title "Layouts: 5_1_grt.odb of $$(date -u -r $(TOP_RESULTS)/5_1_grt.odb '+%F %H:%M') UTC, 6_final.spef of $$(date -u -r $(TOP_RESULTS)/6_final.spef '+%F %H:%M') UTC" \
 	  --title "Layer values: $$(sed -n 2p $(TECH_DIR)/layer_rc.tcl | cut -c3-)" \
 	  --title "Global-route estimate: the layer values and the top's clock wire values, then the kit's extraction rules $(TOP_PLATFORM)/rcx_patterns.rules (tools/estimate_rules.tcl), as the flow's global-route stage" \
-	  > runs/atc_top_correlation.txt
+	  > runs/atc_top_correlation.txt; \
+	status=$$?; grep '^verdict: ' runs/atc_top_correlation.txt; exit $$status
 
 # ---------------------------------------------------------------------------
 # Global-route estimate of each net's wire against extraction, by kind of net
