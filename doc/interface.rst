@@ -509,7 +509,7 @@ Slice 0 holds ``req_ready`` low while a configuration access is in progress, so 
      - ``CTRL``
      - read/write
      - 0
-     - bit 0 ``enable``: walks run; when 0 every walk ends in a context fault without a read
+     - bit 0 ``enable``: walks run; when 0 every walk ends in a context fault without a read. Bit 1 ``wc_off`` (release 1.4): walks neither search nor fill the walk cache
    * - 0x01
      - ``PT_BASE``
      - read/write
@@ -546,7 +546,16 @@ Slice 0 holds ``req_ready`` low while a configuration access is in progress, so 
      - 0
      - completions written into the completion FIFO (32 bits, wraps); one that a reset of ``msg_rst_n`` discards later is counted, and one that the controller drops at such a reset is not
 
-A change of ``PT_BASE`` or ``enable`` applies to walks that start after the write's response; cached translations stay until invalidated.
+A change of ``PT_BASE``, ``enable`` or ``wc_off`` applies to walks that start after the write's response; cached translations stay until invalidated.
+
+Bit ``wc_off`` came with release 1.4, for bring-up and failure analysis: with it set we see every read of every walk on the AXI port, so a walk-cache fault can be told from a page-table fault without a write to ``WC_FLUSH`` ahead of each walk.
+While ``wc_off`` is 1, a walk that starts does not search the walk cache.
+It reads the PASID-table entry and then levels 4 down to its leaf, exactly as a walk that misses the walk cache, and ``CNT_WC_HITS`` does not count it.
+No entry is inserted while the bit is 1.
+The entries already held stay, an invalidation still drops entries of its PASID, and a write to ``WC_FLUSH`` still empties the cache, so walks that start after the bit returns to 0 find the entries that are left.
+For example, with a 4 KB page behind a cached level-2 entry, a walk with ``wc_off`` = 0 reads one entry (level 1), and the same walk with ``wc_off`` = 1 reads five (PASID-table entry and levels 4 to 1).
+Whether a walk that is in flight when the bit is written inserts its entries is free, since that changes only how many reads appear later.
+A read of ``CTRL`` returns ``wc_off`` in bit 1, and in release 1.3 that bit read 0.
 
 Pass-through bus
 ----------------
