@@ -250,3 +250,46 @@ Proposed tests are named as the reviewer named them; each is a case of ``test=re
      - gap
      - closed on the routed slice of 57ffe86 (release run, slice SIGNOFF PASS), the text fixed in the specification (Slices): one register ``local_rst_n$_DFF_P_``, no copy; the tree of its net holds 35 buffers and 104 inverters in 9 levels, 2,616 loads, largest slew 126.9 ps at SS. Paths from it in func mode, worst: ``req_ready`` and ``rsp_valid`` setup +142.5 ps (SS, ``rsp_valid``), hold +148.9 ps (FF, ``req_ready``); 2,454 register ``D`` pins setup +450.3 ps (SS), hold +42.6 ps (FF). ``make -f tools/checks.mk local-reset-timing``, whose session gives sign-off's worst setup and hold path of the slice at SS and FF within 0.01 ps. Case ``first_access`` (``reset_slice_release_edge``) checks ``req_ready`` at ``clk`` edge 4
      - ``reset_slice_release_edge``
+
+Review of the release 1.4 change
+--------------------------------
+
+Findings W1 to W5 come from a review of the ``CTRL.wc_off`` change (release 1.4) by an engineer who had no part in it, working from the requirements, the specification and the interface alone, before the bench cases of the change were written.
+The RTL of release 1.3 already marked every walk in a slot no-insert at an invalidation or a flush, whether it had searched the walk cache or not, so W1 and W2 are faults of the text; the specification and the interface now say what the RTL does, and a bench case holds each one.
+W4 is older than the change: a ``PT_BASE`` write has never emptied the walk cache.
+The ECO changes no behaviour beyond ``wc_off``, so the interface now states the rule, and a case shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - W1
+     - A walk starts with ``wc_off`` = 1, so it searches nothing, and its level-3 read is held. An invalidation of its PASID arrives, and the text marked no-insert only walks that had searched the walk cache. Software clears ``wc_off``, the read returns, and the walk inserts a level-2 entry of the old tables after the completion went out.
+     - high
+     - text: every walk in a slot or in the start stages is marked no-insert, searched or not (specification, section Walk cache; interface, section Configuration registers). The RTL did this already.
+     - ``test=walkcache``, case ``wc_off_inval_in_flight``
+   * - W2
+     - The same walk is in flight at a write to ``WC_FLUSH`` while ``wc_off`` is 1, and inserts after the bit is cleared, so the cache is not empty as a user expects.
+     - low
+     - text: walks in flight at a flush insert nothing (interface, section Walk cache). The RTL did this already.
+     - ``test=walkcache``, case ``wc_off_flush_in_flight``
+   * - W3
+     - The specification still said that every walk searches and inserts, and named only ``PT_BASE`` and ``enable`` as sampled at a walk's start, so RTL written from it would count ``CNT_WC_HITS`` with ``wc_off`` set.
+     - medium
+     - the specification's sections Walker, Walk cache and Configuration registers carry the bit, and the review table lists W1 to W5.
+     - ``test=walkcache``, case ``wc_off_reads``
+   * - W4
+     - A PASID-table entry from base A is cached. Software sets ``wc_off``, writes ``PT_BASE`` = B and sees walks through B; after it clears ``wc_off``, walks of that PASID start from the cached entry of A again.
+     - medium
+     - text: a ``PT_BASE`` write does not empty the walk cache, and software writes ``WC_FLUSH`` after it (interface, section Configuration registers). No change of function, since release 1.4 changes nothing but ``wc_off``.
+     - ``test=walkcache``, case ``wc_off_pt_base``
+   * - W5
+     - "No entry is inserted while the bit is 1" and "a walk in flight at the write may insert or not" disagree for a walk that starts with the bit at 0 and reads after it is set.
+     - wording
+     - text: an entry is inserted only while the bit is 0; for a walk in flight at the write, whether its entries go in is free. The interface also says when a walk counts as started after the write's response, that bits 63:2 of ``CTRL`` read 0, and that a walk with ``enable`` = 0 is not counted in ``CNT_WC_HITS``.
+     - ``test=walkcache``, cases ``wc_off_in_flight`` and ``wc_off_readback``

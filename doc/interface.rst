@@ -422,7 +422,7 @@ Walk cache
 The walker keeps 16 upper-level entries: PASID-table entries and levels 4 to 2 (non-leaf).
 Each holds the PASID, the level, the VA prefix that selected it (none, VA[47:39], VA[47:30] or VA[47:21]), the next table address, and the W and XD of every level down to its own.
 A walk starts from the deepest cached entry that matches its PASID and VA, so fewer reads appear on the AXI port.
-A write to ``WC_FLUSH`` empties it.
+A write to ``WC_FLUSH`` empties it, and walks in flight at that moment insert nothing.
 Which entry a new one replaces is free: the choice changes only how many reads appear on the AXI port.
 An invalidation drops every entry of its PASID (every entry when ``global`` is set), and walks in flight at that moment insert nothing.
 
@@ -550,12 +550,18 @@ A change of ``PT_BASE``, ``enable`` or ``wc_off`` applies to walks that start af
 
 Bit ``wc_off`` came with release 1.4, for bring-up and failure analysis: with it set we see every read of every walk on the AXI port, so a walk-cache fault can be told from a page-table fault without a write to ``WC_FLUSH`` ahead of each walk.
 While ``wc_off`` is 1, a walk that starts does not search the walk cache.
-It reads the PASID-table entry and then levels 4 down to its leaf, exactly as a walk that misses the walk cache, and ``CNT_WC_HITS`` does not count it.
-No entry is inserted while the bit is 1.
+It reads the PASID-table entry and then levels 4 down to its leaf, as a walk that misses the walk cache does, and ``CNT_WC_HITS`` does not count it.
+An entry is inserted only while the bit is 0.
 The entries already held stay, an invalidation still drops entries of its PASID, and a write to ``WC_FLUSH`` still empties the cache, so walks that start after the bit returns to 0 find the entries that are left.
 For example, with a 4 KB page behind a cached level-2 entry, a walk with ``wc_off`` = 0 reads one entry (level 1), and the same walk with ``wc_off`` = 1 reads five (PASID-table entry and levels 4 to 1).
-Whether a walk that is in flight when the bit is written inserts its entries is free, since that changes only how many reads appear later.
-A read of ``CTRL`` returns ``wc_off`` in bit 1, and in release 1.3 that bit read 0.
+
+A walk starts after the write's response when the request that caused it was accepted by a slice after the response to the ``CTRL`` write was transferred on ``dma0_rsp``.
+For a walk that is in flight when the bit is written, whether its entries go in is free, since that changes only how many reads appear later.
+A walk that is in flight at an invalidation or at a write to ``WC_FLUSH`` inserts nothing, also when ``wc_off`` returns to 0 before its reads come back.
+Bits 63:2 of a ``CTRL`` write are ignored and read 0, so a read of ``CTRL`` returns ``enable`` in bit 0 and ``wc_off`` in bit 1.
+In release 1.3 bit 1 read 0, so software can tell the two releases apart by writing the bit and reading it back.
+A walk with ``enable`` = 0 ends without a read and is not counted in ``CNT_WC_HITS``, whatever ``wc_off`` holds.
+A change of ``PT_BASE`` does not empty the walk cache, whose PASID-table entries then still point into the old table: software writes ``WC_FLUSH`` after it, or sets ``wc_off`` while it tries a new table.
 
 Pass-through bus
 ----------------

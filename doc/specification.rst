@@ -438,6 +438,8 @@ Each walk request passes one register stage in the central channel before the wa
 
 A walk first searches the walk cache and starts from the deepest entry that matches, with that entry's table address, W and XD.
 Without a match it starts at the PASID table.
+With ``CTRL.wc_off`` = 1 (release 1.4) the search matches nothing, so the walk starts at the PASID table and reads every level down to its leaf.
+The walk cache samples ``wc_off`` in the first cycle of its two-cycle lookup.
 With ``CTRL.enable`` = 0 a walk ends at once with cause 4 and no read.
 Each step issues one AXI read of one 8-byte entry, with ``arid`` equal to the slot number, so each slot has at most one read outstanding.
 The entry is taken from ``rdata[63:0]`` or ``rdata[127:64]`` by ``araddr[3]``, which the slot keeps.
@@ -450,6 +452,7 @@ The fill passes one register stage in the central channel and reaches all eight 
 
 ``CNT_WALKS`` counts every walk that a slot takes, including one that ends at once with cause 4.
 ``CNT_WALK_FAULTS`` counts fills with ``fill_fault`` set, and ``CNT_WC_HITS`` walks that started from a walk-cache entry.
+A walk with ``CTRL.enable`` = 0 or with ``CTRL.wc_off`` = 1 starts from no entry, so ``CNT_WC_HITS`` does not count it.
 
 Walk cache
 ~~~~~~~~~~
@@ -459,10 +462,11 @@ It holds PASID-table entries (no prefix) and non-leaf entries of levels 4 (VA[47
 W is the AND and XD the OR of those bits over every level down to the entry's own, because permissions combine across levels.
 A walk that starts from a level-2 entry therefore gets the write and execute limits of levels 4 and 3 as well.
 
-A present non-leaf entry read by a walk is inserted unless the slot is marked no-insert or an equal entry is present.
+A present non-leaf entry read by a walk is inserted unless the slot is marked no-insert, an equal entry is present, or ``CTRL.wc_off`` is 1 in the cycle in which the read's result is formed.
 The entry goes to the first invalid place, else to a rotating victim.
-An invalidation drops every entry of its PASID (every entry when ``global`` is set) and marks no-insert every walk that has already searched the walk cache, in a slot or still in the walker's start stages.
+An invalidation drops every entry of its PASID (every entry when ``global`` is set) and marks no-insert every walk that started before it, in a slot or still in the walker's start stages, whether the walk searched the walk cache or passed it by with ``wc_off`` set.
 A write to ``WC_FLUSH`` does the same for all entries.
+So a walk that started before an invalidation or a flush inserts nothing, even when ``wc_off`` returns to 0 before its reads come back.
 An insertion in the cycle of a drop is suppressed.
 
 Invalidation controller
@@ -489,7 +493,9 @@ The registers and their fields are given in the interface, section Configuration
 They sit in the central channel beside the walker.
 ``cfg_*`` from slice 0 passes one register stage each way in the central channel.
 The register block answers each access in the cycle after it arrives, with the value after the access or with ``cfg_rfault`` for an undefined index or a write to a read-only register.
-A change of ``PT_BASE`` or ``CTRL.enable`` applies to walks that start after the write, because the walker reads both at the start of a walk.
+A change of ``PT_BASE``, ``CTRL.enable`` or ``CTRL.wc_off`` applies to walks that start after the write, because the walker reads them at the start of a walk.
+``wc_off`` (release 1.4) is one more register on the settings clock gate beside ``enable``.
+A change of ``PT_BASE`` leaves the walk cache as it is, so its PASID-table entries still point into the old table until software writes ``WC_FLUSH``.
 ``cfg_rvalid`` of slices 1 to 7 is tied to 0.
 
 Pass-through
@@ -1178,7 +1184,7 @@ Its runs are named by their plusargs.
    * - ``test=rsp_stall``
      - ``rsp_ready`` held low while ``MT_ENTRIES`` walks finish
    * - ``test=walkcache``
-     - W = 0 and XD = 1 at upper levels, walks of neighbouring pages through the walk cache
+     - W = 0 and XD = 1 at upper levels, walks of neighbouring pages through the walk cache; in release 1.4 also ``CTRL.wc_off``: every read of each walk from the PASID-table entry down, ``CNT_WC_HITS``, walk-cache hits again once the bit is cleared, and writes of the bit with walks in flight
    * - ``test=inval``
      - invalidations during queued fills, parked requests, installed entries with parked requests and ``rsp_ready`` low, back to back
    * - ``test=faults``

@@ -92,12 +92,14 @@ proc eco_endpoints { when } {
     }
     set figures {}
     foreach corner $corners {
+      set pair {}
       foreach min_max {max min} {
         set path [find_timing_paths -corner $corner -path_delay $min_max -to $pin]
-        lappend figures [format %.1f [get_property $path slack]]
+        lappend pair [format %.1f [get_property $path slack]]
       }
+      lappend figures "$corner [join $pair /]"
     }
-    eco_note [format "%-6s %-45s setup/hold %s" $when $flop [join $figures " "]]
+    eco_note [format "%-9s %-45s setup/hold ps: %s" $when $flop [join $figures ", "]]
   }
 }
 
@@ -142,17 +144,37 @@ global_route -start_incremental
 set eco_new_cells {}
 source $::env(ECO_EDIT)
 
-# Registers whose D input the change moved, for the endpoint report
-set eco_registers {}
-foreach name $eco_new_cells {
-  foreach iterm [[$block findInst $name] getITerms] {
+# Registers whose D input the new cells reach within two cells, for the
+# endpoint report
+proc eco_loads { inst } {
+  set loads {}
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if { $net == "NULL" || [$iterm isInputSignal] } {
+    if { $net == "NULL" || [$iterm isInputSignal] || [$net getSigType] in {POWER GROUND} } {
       continue
     }
     foreach load [$net getITerms] {
-      if { [[$load getMTerm] getName] == "D" && [[[$load getInst] getMaster] isSequential] } {
-        lappend eco_registers [[$load getInst] getName]
+      if { [$load isInputSignal] && [$load getInst] != $inst } {
+        lappend loads $load
+      }
+    }
+  }
+  return $loads
+}
+set eco_registers {}
+foreach name $eco_new_cells {
+  set inst [$block findInst $name]
+  foreach load [eco_loads $inst] {
+    set cell [$load getInst]
+    if { [[$cell getMaster] isSequential] } {
+      if { [[$load getMTerm] getName] == "D" } {
+        lappend eco_registers [$cell getName]
+      }
+      continue
+    }
+    foreach next [eco_loads $cell] {
+      if { [[$next getMTerm] getName] == "D" && [[[$next getInst] getMaster] isSequential] } {
+        lappend eco_registers [[$next getInst] getName]
       }
     }
   }
@@ -375,7 +397,7 @@ foreach name $held_nets {
 eco_note "repair: [llength $held_cells] start cells and [llength $held_nets] unchanged nets held"
 
 estimate_parasitics -global_routing
-eco_endpoints placed
+eco_endpoints placement
 source [file join [file dirname [info script]] stage_margins.tcl]
 use_stage_margins route
 repair_design_helper
