@@ -282,7 +282,7 @@ The ECO changes no behaviour beyond ``wc_off``, so the interface now states the 
      - The specification still said that every walk searches and inserts, and named only ``PT_BASE`` and ``enable`` as sampled at a walk's start, so RTL written from it would count ``CNT_WC_HITS`` with ``wc_off`` set.
      - medium
      - the specification's sections Walker, Walk cache and Configuration registers carry the bit, and the review table lists W1 to W5.
-     - ``test=walkcache``, case ``wc_off_reads``
+     - ``test=walkcache``, case ``walk_cache_off``
    * - W4
      - A PASID-table entry from base A is cached. Software sets ``wc_off``, writes ``PT_BASE`` = B and sees walks through B; after it clears ``wc_off``, walks of that PASID start from the cached entry of A again.
      - medium
@@ -292,4 +292,4 @@ The ECO changes no behaviour beyond ``wc_off``, so the interface now states the 
      - "No entry is inserted while the bit is 1" and "a walk in flight at the write may insert or not" disagree for a walk that starts with the bit at 0 and reads after it is set.
      - wording
      - text: an entry is inserted only while the bit is 0; for a walk in flight at the write, whether its entries go in is free. The interface also says when a walk counts as started after the write's response, that bits 63:2 of ``CTRL`` read 0, and that a walk with ``enable`` = 0 is not counted in ``CNT_WC_HITS``.
-     - ``test=walkcache``, cases ``wc_off_in_flight`` and ``wc_off_readback``
+     - ``test=walkcache``, cases ``walk_cache_off`` (read-back of each bit pattern) and ``walk_cache_off_in_flight``
