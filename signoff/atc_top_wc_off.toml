@@ -165,8 +165,9 @@ reason = "walk_cache_off is the new CTRL.wc_off register, a new sink of the sett
 
 # Size of the change, from its estimate before layout: 24 cells from the edit
 # and up to 6 repair buffers on the lookup enable; no start cell removed or
-# moved (fillers are not counted); 54 nets with changed pins, and the detailed
-# router redraws up to ten neighbours of each net it routes
+# moved (fillers are not counted); 52 nets with changed pins and two more for
+# the repair buffers. The detailed router redraws neighbours' wires too (460
+# nets in all in the trial layout), bounded here at ten for each net it routes.
 [[goal]]
 figure = "cells_added"
 max = 30

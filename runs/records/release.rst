@@ -230,3 +230,213 @@ Release runs of run 9
 
 Release 1.3 (tag ``v1.3``) is the commit that records run 9 and these release runs. Both levels are signed off.
 
+Margins that fell in run 9
+--------------------------
+
+Run 9 (commit 3c70b39, build folder ``build-release10``) differs from run 8 (commit e1c4997, build folder ``build-release9``) only in the slice's M5 supply straps, now at a 2.7 um pitch.
+Two margins fell, and both still pass: the slice's hold at FF went from +12.0 ps to +5.5 ps, and the top's setup at SS from +110.8 ps to +93.0 ps, with the top's post-route ECO ending at +73.6 ps (was +88.5 ps).
+We found the worst path of each run in sign-off's own reports (``signoff/LEVEL/timing/func/CORNER/``: ``hold.rpt``, ``setup.rpt``, ``sta.tsv``) and then timed the same paths again in both runs.
+For that we ran copies of sign-off's own ``sta.tcl`` (same database, SPEF, libraries and SDC) with ``openroad -threads 1`` in a scratch folder beside the build folders, with our reports in place of sign-off's.
+They give sign-off's figures exactly (+5.5, +47.2, +93.0 and +110.8 ps below).
+
+Slice hold at FF
+~~~~~~~~~~~~~~~~
+
+Every input budget of the slice is counted from the clock arrival of one register, the one nearest the mean arrival of all registers (``at_mean_arrival`` in sign-off's ``sdc.tcl``).
+For hold, the input launches at that register's early arrival with a minimum delay of 0 and is caught at the capture register's late arrival, with no reconvergence credit.
+So the hold margin of every input depends on which register is picked.
+
+Sign-off's worst hold in run 9 is ``req_va[9]`` to ``r0_va[9]$_DFFE_PP_/D``.
+In run 8 the same path read +47.2 ps, and the worst was a scan path (``l1_va[16]`` to ``l3_pa[18]/SI``, +12.0 ps).
+Stage by stage, the path lost its two hold buffers:
+
+.. list-table:: ``req_va[9]`` to ``r0_va[9]``, FF, ps (``hold.rpt`` and our session on sign-off's ``sta.tcl``, signoff/atc_slice)
+   :header-rows: 1
+
+   * - Stage
+     - Run 8
+     - Run 9
+   * - Reference register, chosen by sign-off
+     - ``g_entry[4].ppn_q[16]``
+     - ``g_slot[34].id_q[5]``
+   * - Its early clock arrival (launch)
+     - 136.1
+     - 132.4
+   * - Port ``req_va[9]``
+     - 0.7
+     - 0.7
+   * - ``hold4756``, ``hold4757`` (BUFx4_ASAP7_75t_R)
+     - 16.6, 16.5
+     - none
+   * - ``input282`` (BUFx2), ``_19416_`` (AO33x2), ``_19417_`` (AO21x1)
+     - 14.6, 18.1, 12.3
+     - 14.3, 17.8, 12.0
+   * - Data path: cells, wires, total
+     - 78.8, 0.9, 79.5
+     - 44.8, 0.6, 45.3
+   * - Late clock arrival at ``r0_va[9]`` (capture)
+     - 152.8
+     - 157.3
+   * - Uncertainty, library hold time
+     - 8.0, 7.6
+     - 8.0, 6.9
+   * - Slack
+     - +47.2
+     - +5.5
+
+The wire of the input did not change: the pin stays at (77.676, 140.358) um on M5, and ``input282`` and ``r0_va[9]`` moved by less than 0.4 um.
+The clocks cost 8.2 ps (launch 3.7 ps earlier, capture 4.5 ps later), and the missing buffers 33.3 ps.
+
+The buffers are missing because the flow and sign-off count the inputs from different registers.
+The flow picks its register once, in the hook after the clock tree (``post_cts.tcl`` sources the slice SDC with the tree built), on placement estimates and before the SRAM clock branches are attached.
+Each later stage loads the SDC that the stage before it wrote, so the pick stays in ``4_cts.sdc`` through ``6_final.sdc``, and the hold repairs after the tree (15 ps margin), after global routing (10 ps) and in the ECO (5 ps) all count from it.
+Sign-off picks again, on the routed and extracted layout.
+In run 9 the two picks are far apart:
+
+.. code-block:: text
+
+   run 9, flow_slice/results/asap7/atc_slice/base/4_cts.sdc (and every later stage's SDC):
+   set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_miss_table.g_entry[10].vpn_q[22]$_DFF_P_/CLK}] [get_ports {req_va[9]}]
+   run 9, signoff/atc_slice/timing/func/FF/sta.tsv:
+   nearest	clk,u_miss_table.g_slot[34].id_q[5]$_DFF_P_/CLK
+
+.. list-table:: Reference registers on each run's final layout, FF, ps (our sessions on sign-off's ``sta.tcl``)
+   :header-rows: 1
+
+   * - Figure
+     - Run 8
+     - Run 9
+   * - Flow's register (from ``4_cts.sdc``)
+     - ``g_slot[32].id_q[6]``
+     - ``g_entry[10].vpn_q[22]``
+   * - Its early arrival; sign-off's register's early arrival
+     - 134.7; 136.1
+     - 143.4; 132.4
+   * - Flow's register against the mean of all registers (midway between early and late)
+     - -1.0
+     - +10.7
+   * - ``req_va[9]`` to ``r0_va[9]``, counted from the flow's register
+     - +45.7
+     - +16.5
+   * - The same, counted from sign-off's register
+     - +47.2
+     - +5.5
+   * - Hold endpoints started by an input, worst, from the flow's register
+     - +19.0
+     - +16.5
+   * - The same from sign-off's register; how many under 10 ps
+     - +20.4; 0
+     - +5.5; 117 of 1,033
+
+So in run 9 the flow saw every input 11.0 ps safer than sign-off does, and its repair after the tree had no reason to buffer ``req_va[9]``.
+The ECO's own figure shows the same blind spot: its fast hold reads +13.2 ps before and after in run 9 (+12.2 ps in run 8, ``flow_slice/eco/eco_report.txt``), while sign-off's fell.
+The slice's clock report agrees that the inputs got fewer buffers: hold buffers ending at register data pins fell from 443 to 267 (``flow_slice/clock_report_FF.txt``).
+
+We take this as a fault of the flow, with the straps only as the trigger.
+The SDC and the hook both say that the port budgets follow the tree, yet the flow freezes the reference at the first tree and never picks again, so it repairs against budgets that sign-off does not check.
+The denser straps gave the slice a different tree and different routing (path depth 6 to 8, was 7 to 8, ``4_1_cts.log``), and this time the flow's register ended 10.7 ps late of the mean, where in run 8 it stayed within 1 ps by chance.
+Picking the register again on the routed layout before the ECO, or at each stage, would close the gap.
+We did not change the flow for release 1.4: the frozen scripts must rebuild release 1.3's layouts byte for byte (``make release-1.3-layouts``), and the slice still passes with +5.5 ps. The fault stands open in the README for the next layout of the slice and for the next blocks that take this flow.
+
+Top setup at SS
+~~~~~~~~~~~~~~~
+
+In run 8 the worst path was the DMA request of slice 4, ``dma4_req_valid`` to ``u_slice4/req_valid``, whose required time comes from the slice's SS view.
+In run 9 that path gained 54.9 ps, and the worst is now a path inside the walker: the page-table base ``u_cfg_regs.table_base[12]`` through the address adder to ``u_walker.g_slot[0].address[38]``.
+That path read +306.5 ps in run 8.
+
+.. list-table:: The two paths, SS, ps (``setup.rpt``, ``sta.tsv`` and our sessions on sign-off's ``sta.tcl``, signoff/atc_top)
+   :header-rows: 1
+
+   * - Stage
+     - Run 8
+     - Run 9
+   * - **dma4_req_valid to u_slice4/req_valid**
+     -
+     -
+   * - Reference register, late arrival (launch, plus 450 ps of budget)
+     - ``u_walker.result_pasid[18]``, 634.3
+     - ``u_walker.g_slot[4].vpn[35]``, 586.6
+   * - Port and ``input2868`` (BUFx16f), cells; wires
+     - 46.8; 33.9
+     - 47.6; 23.8
+   * - Early arrival at ``u_slice4/clk`` (capture)
+     - 283.5
+     - 259.3
+   * - Setup of ``req_valid`` in the slice view (``atc_slice_SS.lib`` ``98db682d...``, run 9 ``25dcfa37...``)
+     - 222.8
+     - 200.7
+   * - Slack
+     - +110.8
+     - +165.7
+   * - **table_base[12] to g_slot[0].address[38]**
+     -
+     -
+   * - Late arrival at ``table_base[12]`` (launch, behind ``u_settings_clock_gate``)
+     - 643.2
+     - 593.5
+   * - Data path: cells, count, wires, total
+     - 776.8, 21, 53.9, 831.1
+     - 1,016.1, 28, 29.7, 1,045.9
+   * - Early arrival at ``address[38]`` (capture, behind slot 0's ``u_walk_clock_gate``)
+     - 556.7
+     - 515.2
+   * - Reconvergence credit; library setup time (SDFHx3, run 9 SDFHx1)
+     - 27.1; 18.1
+     - 34.9; 32.8
+   * - Slack
+     - +306.5
+     - +93.0
+
+The top's clock is faster in run 9: the mean arrival at its registers is 546.6 ps at sign-off (was 593.0), and 590.6 ps in the flow's report (was 637.9, ``flow_top/clock_report_SS.txt``), and the slices' clock pins see 287.5 to 298.1 ps (was 324.9 to 330.8).
+The DMA input gains from that (its budget starts 47.7 ps earlier while the slice's clock pin moves 24.2 ps) and from the slice view, whose setup for ``req_valid`` fell 22.1 ps with the new slice.
+The walker path loses 239.3 ps of cell delay in seven more cells.
+Its clocks move together (skew and credit 16 ps better), its wires are 24 ps shorter, and the weaker capture register costs 14.7 ps.
+
+The extra cells come from the top being built anew.
+The slice's SS view and LEF are inputs of the top's synthesis (``syn_top/inputs.sha``), so the top was synthesized again (17,181 cells, now 17,242, ``syn_top/results.txt``), then placed, clocked and repaired again.
+Timed in the synthesized netlists alone (ideal clock, no wires, each run's slice view), the path is 25 cells and 846.7 ps in run 8 and 29 cells and 858.8 ps in run 9, nearly the same.
+The difference arises at the repair after the tree. In run 8 it rebuilt this cone, five OAI21 and OR2 cells (``remap11694`` to ``remap11714``) in place of nine (a MAJ, an AO21, two inverters and a chain of OR gates), and the path ended at 21 cells. In run 9 it rebuilt only two gates of it (``remap11517``, ``remap11579``), and the path ended at 28 cells.
+Both sets of cells are in each run's ``4_cts.odb``.
+The repair works to a margin and does not pursue slack above it. Its last figure after global routing was +93.3 ps on ``u_slice4/req_valid`` in run 8 and +86.8 ps on ``u_walker.g_slot[2].address[50]`` in run 9 (``5_1_grt.log``).
+
+The ECO follows from that.
+Its slow setup before the ECO is +78.9 ps (was +93.2 ps), it aims at 77.9 ps, its own repair ends with ``u_walker.g_slot[0].address[38]`` as the worst endpoint, and after the new route it reads +73.6 ps (``flow_top/eco/eco_report.txt``, ``eco.log``).
+It ends 4.3 ps under its aim, as run 8 ended 3.7 ps under, and its extraction reads about 20 ps below sign-off's in both runs.
+We see no fault of the flow here. The new slice views made a new top, every repair met its aim, and the worst path is now the walker's address adder instead of a slice input.
+
+.. list-table:: Before and after, ps
+   :header-rows: 1
+
+   * - Margin
+     - Run 8
+     - Run 9
+     - Report
+   * - Slice hold, FF, worst
+     - +12.0 (scan path)
+     - +5.5 (``req_va[9]``)
+     - signoff/atc_slice ``hold.rpt``
+   * - Slice hold, ``req_va[9]`` to ``r0_va[9]``
+     - +47.2
+     - +5.5
+     - signoff/atc_slice ``sta.tsv``
+   * - Slice ECO, fast hold after
+     - +12.2
+     - +13.2
+     - ``flow_slice/eco/eco_report.txt``
+   * - Top setup, SS, worst
+     - +110.8 (``dma4_req_valid``)
+     - +93.0 (``table_base[12]``)
+     - signoff/atc_top ``setup.rpt``
+   * - Top ECO, slow setup before and after
+     - +93.2, +88.5
+     - +78.9, +73.6
+     - ``flow_top/eco/eco_report.txt``
+
+Not checked
+~~~~~~~~~~~
+
+* The flow's own view of ``req_va[9]`` at the tree stage (placement estimates, slow and fast corners) was not timed; we infer it from the register in ``4_cts.sdc`` and from sign-off's parasitics counted from that register.
+* Why the flow's register drifted 10.7 ps off the mean was not split between the straps' effect on clock routing, the SRAM clock branches, the repairs and the gap between estimate and extraction.
+* We did not find why the top's repair rebuilt the walker cone in run 8 and not in run 9, beyond the stage logs' counts (80 cones rebuilt, now 64), and the synthesized netlists were compared without wires.
+* No fix was tried and no flow file was changed. TT, shift mode and the release runs were not looked at.
