@@ -84,10 +84,10 @@ signoff-slice:
 	signoff run signoff/atc_slice.toml -j 6 --record --out build/signoff/atc_slice
 
 signoff-top:
-	signoff run signoff/atc_top.toml -j 6 --record --out build/signoff/atc_top
+	signoff run signoff/atc_top.toml -j 8 --record --out build/signoff/atc_top
 
 signoff-top-wc-off:
-	signoff run signoff/atc_top_wc_off.toml -j 6 --record --out build/signoff/atc_top_wc_off
+	signoff run signoff/atc_top_wc_off.toml -j 8 --record --out build/signoff/atc_top_wc_off
 
 # Cell counts of both levels at synthesis, and the threshold shares of the
 # final layouts, into runs/cells.txt
