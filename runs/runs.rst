@@ -21,7 +21,7 @@ Columns
    * - ``commit``
      - the commit the run started on; "not recorded" where the log does not name it
    * - ``level``
-     - ``atc_slice`` or ``atc_top``
+     - ``atc_slice``, ``atc_top``, or ``atc_top_wc_off`` for the ECO of release 1.4 on the top
    * - ``stage``
      - the last stage reached: synthesis, RTL bench, placement, clock tree, global route, detailed route, final, or sign-off; "sign-off of the routed top (CHECKS)" for a run of some checks only
    * - ``verdict``

@@ -48,6 +48,16 @@
          elif index == REG_PT_BASE:
              if write:
                  self.pt_base = data & PT_BASE_MASK
+@@ -624,6 +627,9 @@
+         elif index == REG_WC_FLUSH:
+             if write:
+                 self.walk_cache.flush()
++                for walk in self.walker.slots:
++                    if walk is not None:
++                        walk.no_insert = True
+             value = 0
+         elif index in self.counters:
+             if write:
 --- a/model/test_atc_model.py
 +++ b/model/test_atc_model.py
 @@ -77,6 +77,26 @@
@@ -77,7 +87,7 @@
  def covers(addr, s, va, size):
      """The overlap test of one range against one cached entry."""
      return m.range_product(addr, s).overlaps(m.page_product(va, size))
-@@ -312,6 +332,79 @@
+@@ -312,6 +332,150 @@
          self.assertEqual(configure(unit, m.REG_WC_FLUSH, 1).pa, 0)
          self.assertEqual(unit.walk_cache.entries, [])
  
@@ -154,10 +164,81 @@
 +        self.assertEqual(access(unit, 0x1000).cause, m.CAUSE_CONTEXT)
 +        self.assertEqual(unit.slave.outstanding, [])
 +
++    def test_wc_off_walk_held_across_invalidation(self):
++        unit, tables = new_unit()
++        tables.map(PASID_A, 0x1000, 0x2000)
++        configure(unit, m.REG_CTRL, 3)
++        unit.request(0, 0x1000, PASID_A, m.TYPE_READ, 1)
++        unit.start_walks()
++        unit.answer_read(0)
++        unit.answer_read(0)
++        self.assertEqual(len(unit.slave.outstanding), 1)
++
++        # New tables under the level-4 entry and an invalidation, then the bit cleared while
++        # the level-3 read is still out
++        level_4 = tables.root(PASID_A) | (m.level_index(0x1000, 4) << 3)
++        unit.memory.write(level_4, m.table_entry(tables.allocate()))
++        tables.map(PASID_A, 0x2000, 0x5000)
++        unit.invalidate(0x1, 0, PASID_A, False, 2)
++        configure(unit, m.REG_CTRL, 1)
++        unit.run()
++        self.assertEqual(unit.take(0).pa, 0x2000)
++        self.assertEqual(unit.completions, [2])
++        self.assertEqual(unit.walk_cache.entries, [])
++
++        reads = record_reads(unit)
++        self.assertEqual(access(unit, 0x2000).pa, 0x5000)
++        self.assertEqual(reads, walk_addresses(unit.memory, PASID_A, 0x2000))
++
++    def test_walks_in_flight_at_flush_insert_nothing(self):
++        for wc_off in (1, 0):
++            with self.subTest(wc_off=wc_off):
++                unit, tables = new_unit()
++                tables.map(PASID_A, 0x1000, 0x2000)
++                tables.map(PASID_A, 0x2000, 0x3000)
++                configure(unit, m.REG_CTRL, 1 | (wc_off << 1))
++                unit.request(0, 0x1000, PASID_A, m.TYPE_READ, 1)
++                unit.start_walks()
++                unit.answer_read(0)
++                unit.answer_read(0)
++                configure(unit, m.REG_WC_FLUSH, 1)
++                configure(unit, m.REG_CTRL, 1)
++                unit.run()
++                self.assertEqual(unit.take(0).pa, 0x2000)
++                self.assertEqual(unit.walk_cache.entries, [])
++                reads = record_reads(unit)
++                self.assertEqual(access(unit, 0x2000).pa, 0x3000)
++                self.assertEqual(len(reads), 5)
++
++    def test_pt_base_keeps_walk_cache(self):
++        unit, tables = new_unit()
++        other_base = 0x100_0000
++        other = Tables(unit.memory, other_base)
++        for va in (0x1000, 0x2000, 0x3000, 0x4000):
++            tables.map(PASID_A, va, 0x10_0000 + va)
++            other.map(PASID_A, va, 0x20_0000 + va)
++        access(unit, 0x1000)
++        configure(unit, m.REG_CTRL, 3)
++        configure(unit, m.REG_PT_BASE, other_base)
++        reads = record_reads(unit)
++        self.assertEqual(access(unit, 0x2000).pa, 0x20_2000)
++        self.assertEqual(reads, walk_addresses(unit.memory, PASID_A, 0x2000, other_base))
++
++        # Without WC_FLUSH the level-2 entry of the old table still serves
++        configure(unit, m.REG_CTRL, 1)
++        del reads[:]
++        self.assertEqual(access(unit, 0x3000).pa, 0x10_3000)
++        self.assertEqual(len(reads), 1)
++
++        configure(unit, m.REG_WC_FLUSH, 1)
++        del reads[:]
++        self.assertEqual(access(unit, 0x4000).pa, 0x20_4000)
++        self.assertEqual(reads, walk_addresses(unit.memory, PASID_A, 0x4000, other_base))
++
  
  class OrderingTest(unittest.TestCase):
      def test_completion_waits_for_earlier_requests(self):
-@@ -432,6 +525,17 @@
+@@ -432,6 +596,17 @@
          self.assertEqual(unit.take(1).cause, m.CAUSE_CONFIG)
          self.assertEqual(configure(unit, m.REG_CTRL).pa, 1)
  

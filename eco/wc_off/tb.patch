@@ -99,7 +99,7 @@
        wait_cycles(60 + 17 * round);
 --- a/tb/atc_tb_tests_tables.sv
 +++ b/tb/atc_tb_tests_tables.sv
-@@ -74,6 +74,190 @@
+@@ -74,6 +74,391 @@
      end
    endtask
  
@@ -287,16 +287,221 @@
 +    wait_channel(3);
 +  endtask
 +
++  // Print a case's verdict from the checks that failed since it began
++  function automatic void case_verdict(input string name, input int unsigned errors_before, input string detail);
++    $display("WALKCACHE CASE %s %s: %s", name, (errors == errors_before) ? "PASS" : "FAIL", detail);
++  endfunction
++
++  // A walk starts with CTRL.wc_off set, so it searches nothing, and the AXI slave holds its
++  // level-3 read. While the read is held, either the host repoints the level-4 entry to new
++  // tables and sends an invalidation of the 512 GB under it (by_flush = 0), or software writes
++  // WC_FLUSH (by_flush = 1); then the bit is cleared, and only then is the read returned, with
++  // the old tables' data. The walk was in flight at the invalidation or flush, so it inserts
++  // nothing although the bit is clear when its reads come back: its two requests, taken before,
++  // get the old translation, and a neighbouring page under the same level-2 entry, asked for
++  // after the completion, walks from the PASID-table entry down through the new tables.
++  task automatic wc_off_walk_held(input string name, input bit by_flush, input bit [19:0] pasid,
++                                  input bit [63:0] region);
++    localparam int K = 3;
++    bit [63:0] held;
++    bit [63:12] range;
++    int unsigned errors_before;
++    int unsigned version_old;
++    int unsigned completions;
++    int unsigned refused;
++    int waited;
++    result_t want;
++    string answer;
++
++    errors_before = errors;
++    map_pages(pasid, region, 4);
++    config_write(REG_WC_FLUSH, 64'h1);
++    config_write(REG_CTRL, 64'h3);
++
++    // The walk, held at its level-3 read
++    held = entry_key(pasid, region, 3);
++    mem_held_keys[held] = 1'b1;
++    send(K, region + random_offset(), pasid, KIND_READ);
++    send(K, region + random_offset(), pasid, KIND_READ);
++    for (waited = 0; waited < 400 && !mem_pending_keys.exists(held); waited++) begin
++      @(tick);
++    end
++    if (!mem_pending_keys.exists(held)) begin
++      fail($sformatf("%s: the level-3 read of the walk is not at the AXI slave after 400 cycles", name));
++    end
++    version_old = changes.size();
++
++    // New tables and their invalidation, or a flush
++    completions = stat_completions;
++    refused = refused_cycles[0];
++    if (by_flush) begin
++      config_write(REG_WC_FLUSH, 64'h1);
++    end else begin
++      write_entry(pasid, region, 4, {25'h0, alloc_table(), 12'h003});
++      map_pages(pasid, region, 4);
++      range = region[63:12];
++      range[38:12] = 27'h3FF_FFFF;
++      invalidate(range, 1'b1, pasid);
++      for (waited = 0; waited < 400 && inv_flights.size() == 0; waited++) begin
++        @(tick);
++      end
++      wait_cycles(40);
++    end
++
++    // Bit cleared while the read is held; the completion waits for the walk
++    config_write(REG_CTRL, 64'h1);
++    if (!by_flush && refused_cycles[0] == refused) begin
++      fail($sformatf("%s: the CTRL write was taken at once, so slice 0 may not have seen the invalidation first", name));
++    end
++    if (!by_flush && stat_completions != completions) begin
++      fail($sformatf("%s: invalidation completed while a walk started before it was held", name));
++    end
++    if (!mem_pending_keys.exists(held) || outstanding[K] != 2) begin
++      fail($sformatf("%s: %0d requests outstanding on channel %0d at the CTRL write, expected 2 on the held read",
++                     name, outstanding[K], K));
++    end
++    wait_cycles(20);
++    mem_held_keys.delete(held);
++    wait_channel(K);
++    wait_invalidations();
++    want = expected(K, pasid, last_va[K], KIND_READ, version_old);
++    if (last_result[K] != want) begin
++      fail($sformatf("%s: the held walk answered pa %h fault %0d, expected pa %h from the old tables",
++                     name, last_result[K].pa, last_result[K].fault, want.pa));
++      answer = "not from the old tables";
++    end else begin
++      answer = "from the old tables";
++    end
++
++    // The neighbouring page reads every level
++    probe_walk(K, region + 64'h1000 + random_offset(), pasid, KIND_READ, 5,
++               $sformatf("%s: neighbouring page after the held walk", name));
++    case_verdict(name, errors_before, $sformatf("held walk answered %s, neighbouring page walked with %0d AXI reads",
++                                               answer, mem_read_log.size()));
++  endtask
++
++  // Four-level tables for pages of one 2 MB region under a PASID table at another base than
++  // PT_BASE, logged in the reference as writes of their own words
++  function automatic void map_pages_at(input bit [51:0] base, input bit [19:0] pasid, input bit [63:0] region,
++                                       input int count);
++    bit [39:0] tables [4];
++    bit [64:0] leaf;
++    bit [63:0] va;
++
++    for (int i = 0; i < 4; i++) begin
++      tables[i] = alloc_table();
++    end
++    void'(host_write(word_key(base + {29'h0, pasid, 3'b000}), {25'h0, tables[0], 12'h003}, pasid, 1'b0, 5, region));
++    void'(host_write(word_key({tables[0], region[47:39], 3'b000}), {25'h0, tables[1], 12'h003}, pasid, 1'b0, 4, region));
++    void'(host_write(word_key({tables[1], region[38:30], 3'b000}), {25'h0, tables[2], 12'h003}, pasid, 1'b0, 3, region));
++    void'(host_write(word_key({tables[2], region[29:21], 3'b000}), {25'h0, tables[3], 12'h003}, pasid, 1'b0, 2, region));
++    for (int i = 0; i < count; i++) begin
++      va = region + 64'(i) * 64'h1000;
++      leaf = '0;
++      leaf[0] = 1'b1;
++      leaf[1] = 1'b1;
++      leaf[51:12] = random_ppn();
++      void'(host_write(word_key({tables[3], va[20:12], 3'b000}), leaf, pasid, 1'b0, 1, va));
++    end
++  endfunction
++
++  // PT_BASE and the walk cache. One PASID has tables under base A (the run's PASID table) and
++  // other tables under base B. In each round its PASID-table, level-4, 3 and 2 entries are
++  // cached from A, wc_off is set and PT_BASE = B written, and a walk must go through B. In round
++  // 0 the bit is then cleared with no flush: the walk cache still holds A's entries, so the next
++  // walk reads only A's level-1 word and answers A's translation (the reference accepts it
++  // because a PT_BASE change is not retired before a global invalidation; the case asks for it
++  // exactly). In round 1 software writes WC_FLUSH before it clears the bit, as the interface
++  // requires, and the next walks go through B from its PASID-table entry. Every probe takes a
++  // page of its own, so no slice answers from its own cache.
++  task automatic wc_off_pt_base();
++    localparam int K = 3;
++    localparam bit [51:0] OTHER_BASE = 52'h0_0000_0C00_0000;
++    bit [19:0] pasid;
++    bit [63:0] region;
++    bit [63:0] table_a_leaf [8];
++    bit [63:0] va;
++    int unsigned errors_before;
++    int unsigned version_a;
++    int reads_stale;
++    int reads_flushed;
++    result_t want;
++
++    errors_before = errors;
++    reads_stale = -1;
++    reads_flushed = -1;
++    pasid = 20'h2_0012;
++    region = canonical(48'h0800_0000_0000);
++    map_pages(pasid, region, 8);
++    for (int i = 0; i < 8; i++) begin
++      table_a_leaf[i] = entry_key(pasid, region + 64'(i) * 64'h1000, 1);
++    end
++    map_pages_at(OTHER_BASE, pasid, region, 8);
++
++    for (int round = 0; round < 2; round++) begin
++      config_write(REG_PT_BASE, {12'h0, TABLE_BASE});
++      config_write(REG_WC_FLUSH, 64'h1);
++      probe_walk(K, region + 64'(4 * round) * 64'h1000, pasid, KIND_READ, 5,
++                 $sformatf("wc_off_pt_base round %0d: walk through base A", round));
++      config_write(REG_CTRL, 64'h3);
++      version_a = changes.size();
++      config_write(REG_PT_BASE, {12'h0, OTHER_BASE});
++      probe_walk(K, region + 64'(4 * round + 1) * 64'h1000 + random_offset(), pasid, KIND_READ, 5,
++                 $sformatf("wc_off_pt_base round %0d: wc_off set, walk through base B", round));
++
++      if (round == 0) begin
++        // No flush: the walk starts from A's level-2 entry
++        config_write(REG_CTRL, 64'h1);
++        va = region + 64'h2000 + random_offset();
++        mem_read_log.delete();
++        mem_log_reads = 1'b1;
++        send(K, va, pasid, KIND_READ);
++        wait_channel(K);
++        mem_log_reads = 1'b0;
++        reads_stale = mem_read_log.size();
++        if (mem_read_log.size() != 1 || mem_read_log[0] != table_a_leaf[2]) begin
++          fail($sformatf("wc_off_pt_base: walk after wc_off cleared without WC_FLUSH made %0d AXI reads (first %h), expected 1 of A's level-1 word %h",
++                         mem_read_log.size(), mem_read_log.size() > 0 ? mem_read_log[0][51:0] : 52'h0,
++                         table_a_leaf[2][51:0]));
++        end
++        want = expected(K, pasid, va, KIND_READ, version_a);
++        if (last_result[K] != want) begin
++          fail($sformatf("wc_off_pt_base: walk after wc_off cleared without WC_FLUSH answered pa %h, expected A's pa %h",
++                         last_result[K].pa, want.pa));
++        end
++      end else begin
++        // WC_FLUSH, then the bit cleared: B from its PASID-table entry, then from B's entries
++        config_write(REG_WC_FLUSH, 64'h1);
++        config_write(REG_CTRL, 64'h1);
++        probe_walk(K, region + 64'h6000 + random_offset(), pasid, KIND_READ, 5,
++                   "wc_off_pt_base: walk after WC_FLUSH and wc_off cleared, through base B");
++        reads_flushed = mem_read_log.size();
++        probe_walk(K, region + 64'h7000 + random_offset(), pasid, KIND_WRITE, 1,
++                   "wc_off_pt_base: neighbouring page from B's level-2 entry");
++      end
++    end
++
++    config_write(REG_PT_BASE, {12'h0, TABLE_BASE});
++    config_write(REG_WC_FLUSH, 64'h1);
++    case_verdict("wc_off_pt_base", errors_before,
++                 $sformatf("walk after wc_off cleared without WC_FLUSH %0d AXI reads (1 from A's level-2 entry expected), after WC_FLUSH %0d (5 through B expected)",
++                           reads_stale, reads_flushed));
++  endtask
++
    // R5: W = 0 and XD = 1 above the leaf, neighbouring pages walked through the walk cache
    task automatic run_walkcache();
      localparam int K = 3;
-@@ -164,6 +348,10 @@
+@@ -164,6 +549,14 @@
      // after the first (the insert stage's own check)
      walk_cache_pairs();
  
-+    // CTRL.wc_off, at rest and with walks in flight
++    // CTRL.wc_off, at rest and with walks in flight; walks held across an invalidation or a
++    // flush, and PT_BASE
 +    walk_cache_off();
 +    walk_cache_off_in_flight();
++    wc_off_walk_held("wc_off_inval_in_flight", 1'b0, 20'h2_0010, canonical(48'h0700_0000_0000));
++    wc_off_walk_held("wc_off_flush_in_flight", 1'b1, 20'h2_0011, canonical(48'h0780_0000_0000));
++    wc_off_pt_base();
 +
      // The same walks from several channels at once
      for (int k = 0; k < CHANNELS; k++) begin
