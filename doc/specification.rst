@@ -1208,6 +1208,7 @@ Each finding of the design review is settled in this plan and held by a run.
 A finding stays open until that run shows it.
 Findings L1 to L6 were turned up later by the runs themselves.
 Findings T1 to T9 come from working the reset cases through the split resets; ``test=reset`` shows them in its five reset cases. Findings F1 to F18 come from an independent review of the reset rules; the design review gives each one's fix and the run that shows it, and the table below their state.
+Findings W1 to W5 come from an independent review of the ``wc_off`` change of release 1.4; their bench states are from the ECO's sign-off in run 10.
 The bench states are from the twelve top runs in Verilator on the RTL of commit 574f60c, those of T1 to T9 and F1 to F18 from sign-off's bench check on the RTL of commit adc8271; the layout states from the runs named in the README.
 
 .. list-table::
@@ -1409,3 +1410,23 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
      - Slices
      - ``test=reset``, case ``first_access``; sign-off's slack check; ``make -f tools/checks.mk local-reset-timing``
      - closed on the routed slice of 57ffe86: one register, a tree of 35 buffers and 104 inverters in 9 levels; worst setup +142.5 ps (``rsp_valid``, SS), worst hold +42.6 ps (a register's ``D``, FF)
+   * - W1 walk in flight with ``wc_off`` at an invalidation
+     - Walk cache, interface
+     - ``test=walkcache``, case ``wc_off_inval_in_flight``
+     - shown: passes on the ECO's patched RTL (run 10's sign-off bench), fails on a copy without the no-insert marking
+   * - W2 walk in flight with ``wc_off`` at a flush
+     - Walk cache, interface
+     - ``test=walkcache``, case ``wc_off_flush_in_flight``
+     - shown: passes, fails on the same copy
+   * - W3 specification without ``wc_off``
+     - Walker, Walk cache, Configuration registers
+     - ``test=walkcache``, case ``walk_cache_off``
+     - shown: passes, fails on release 1.3's RTL
+   * - W4 ``PT_BASE`` and the walk cache
+     - Configuration registers, interface
+     - ``test=walkcache``, case ``wc_off_pt_base``
+     - shown: passes, fails on a copy that ignores the flush
+   * - W5 insert rule with a write in flight
+     - interface
+     - ``test=walkcache``, cases ``walk_cache_off`` and ``walk_cache_off_in_flight``
+     - shown: passes

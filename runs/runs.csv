@@ -60,3 +60,7 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-25 05:04,3c70b39,atc_top,sign-off --release on run 9's layouts,PASS (30 checks; record 21 of 21),93.0,0.0,13.0,631,0,0,199004.1,4882.8,83.12,release_top_13.log,runs/records/release.rst
 2026-12-25 07:40,15ead0d (layout stage as in 4f06967),atc_top_wc_off,sign-off of the ECO's trial layout (placement macros grid routing slack clocks electrical sdc constrained exceptions),PASS (12 checks; antenna N/A),92.7,0.0,13.0,n/a,0,not run,199004.1,4885.3,not recorded,sign-off report.json (build-release10/eco_wc_off/so_layout),runs/records/eco_wc_off.rst
 2026-12-25 08:27,15ead0d (layout stage as in 4f06967),atc_top_wc_off,sign-off of the ECO's trial layout (drc lvs),PASS (drc 3 of 3 in 404 of 2016 windows; lvs 7 of 7),not run,not run,not run,n/a,0,0,199004.1,4885.3,not recorded,sign-off report.json (build-release10/eco_wc_off/so_decks),runs/records/eco_wc_off.rst
+2026-12-25 09:15,f41a4f8,atc_slice,sign-off,PASS,82.9,0.0,5.5,224,0,0,20015.4,4757.9,52.84,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-25 10:04,f41a4f8,atc_top,sign-off,PASS,93.0,0.0,13.0,631,0,0,199004.1,4882.8,83.12,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-25 10:54,f41a4f8,atc_top_wc_off,sign-off,PASS (30 checks; frozen 7 of 7; goals 9 of 9),92.7,0.0,13.0,n/a (no global-route stage),0,0,199004.1,4885.3,83.12,eco_report.txt; sign-off report.json,runs/records/eco_wc_off.rst
+2026-12-25 11:56,f41a4f8,atc_top_wc_off,sign-off --release on run 10's layouts,PASS (31 checks; record 21 of 21),92.7,0.0,13.0,n/a (no global-route stage),0,0,199004.1,4885.3,83.12,release_eco_14.log,runs/records/release.rst

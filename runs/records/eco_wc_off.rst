@@ -24,6 +24,32 @@ We placed the gate on the registers' inputs, not on ``cache_hit`` after them, be
 The patched RTL synthesizes, with the top's own script and settings, to 17,722 cells (release 1.3: 17,242), one register more (``u_cfg_regs.walk_cache_off$_DFFE_PP_``); this netlist is the ECO configuration's ``files.synth``.
 It is not laid out: synthesis from scratch moves logic throughout the top.
 
+The bench and the model
+-----------------------
+
+``eco/wc_off/tb.patch`` adds five cases to ``test=walkcache``, written from the interface by engineers who did not write the RTL patch.
+The bench logs the address of every AXI read, so each case can count a walk's reads and check where they go.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What it checks
+   * - ``walk_cache_off``
+     - ``CTRL`` reads back 3, 2 and 1 after writing them; with the bit set, seven walks (4 KB pages under a cached level-2 entry, one with XD set, a 2 MB and a 1 GB page, a region with nothing cached) each read exactly the expected entries from the PASID-table entry down, and ``CNT_WC_HITS`` stays; with ``CTRL`` = 2 a walk faults with no read; once the bit is cleared the entries cached before it are found again (one read each) and the region walked only with the bit set needs four reads, so nothing went in; ``WC_FLUSH`` with the bit set empties the cache
+   * - ``walk_cache_off_in_flight``
+     - the bit set and cleared while walks are in flight on seven channels with slow memory, every translation against the reference
+   * - ``wc_off_inval_in_flight``
+     - finding W1: a walk started with the bit set holds its level-3 read; the tables change and an invalidation arrives; the bit is cleared while the read is held; after the completion a neighbouring page reads all five entries from the new tables
+   * - ``wc_off_flush_in_flight``
+     - finding W2: the same with ``WC_FLUSH``
+   * - ``wc_off_pt_base``
+     - finding W4: a ``PT_BASE`` write with the bit set, walks through the new base; without a flush the cached PASID-table entry of the old base is used again once the bit is cleared, and after ``WC_FLUSH`` it is not
+
+On release 1.3's RTL the copied bench fails in ``walkcache``, ``config`` and ``reset``; ``wc_off_inval_in_flight`` and ``wc_off_flush_in_flight`` fail on a scratch RTL whose walks are not marked no-insert, and ``wc_off_pt_base`` on one that ignores the flush.
+The twelve runs take 18.0 s together.
+``eco/wc_off/model.patch`` gives the Python reference model the bit, and its tests grow to 38.
+
 The edit of the routed netlist
 ------------------------------
 
@@ -65,18 +91,18 @@ The proofs
      - Result (run)
    * - the edit's netlist (``make eco-wc-off-netlist``)
      - the patched RTL
-     - equivalent, 57 s (trial)
+     - equivalent, 64 s (run 10)
    * - the edit's netlist
      - the resynthesized netlist
-     - equivalent, 6 s (trial)
+     - equivalent, 7 s (run 10)
    * - the ECO's final netlist
      - the patched RTL
-     - equivalent, 54 s (trial)
+     - equivalent, 63 s (run 10)
    * - the ECO's final netlist
      - the resynthesized netlist
-     - equivalent, 6 s (trial)
+     - equivalent, 7 s (run 10)
 
-``make eco-wc-off-eqcheck-bad`` holds the proof to its bad inputs: the released final netlist against the patched RTL is found not equivalent (4 s), and so is the ECO's final netlist with one output's driver inverted (3 s).
+``make eco-wc-off-eqcheck-bad`` holds the proof to its bad inputs: the released final netlist against the patched RTL is found not equivalent (5 s in run 10), and so is the ECO's final netlist with one output's driver inverted (3 s).
 Sign-off's own ``equiv`` (against ``files.synth``) and ``rtl`` (against the patched RTL) pass as well.
 
 The layout stage
@@ -97,7 +123,9 @@ The stage's report is ``build/eco_wc_off/eco_report.txt``; ``runs/atc_top_wc_off
 Results
 -------
 
-Trial run: build folder ``build-release10`` (run 9's layouts of release 1.3), commits 15ead0d to 4f06967, ``--only`` runs of sign-off on the ECO's layout.
+We first ran the stage as a trial on build folder ``build-release10`` (run 9's layouts of release 1.3), with ``--only`` runs of sign-off on its layout.
+Run 10 (``make signoff`` on f41a4f8 from a fresh clone, ``runs/records/release.rst``) then built release 1.3 again, byte for byte, and the ECO on it; its ECO report and every sign-off figure below equal the trial's.
+Its whole sign-off of ``atc_top_wc_off`` gives SIGNOFF PASS with 30 checks (``runs/signoff_atc_top_wc_off.txt``), ``frozen`` and the goals among them.
 
 .. code-block:: text
 
@@ -109,10 +137,10 @@ Trial run: build folder ``build-release10`` (run 9's layouts of release 1.3), co
    before slow  setup worst      73.6 ps      after slow  setup worst      73.3 ps
    before fast  hold  worst      13.8 ps      after fast  hold  worst      13.8 ps
 
-Sign-off's ``frozen`` check reads the ECO's DEF against the released top's final DEF: ports, pins, pin order, outline, placement and clock tree unchanged, but the new flop, which is the one ``except`` entry.
+Sign-off's ``frozen`` check (run 10) reads the ECO's DEF against the released top's final DEF: ports, pins, pin order, outline, placement and clock tree unchanged, but the new flop, which is the one ``except`` entry.
 It counts ``cells_added=26``, ``cells_removed=0``, ``cells_moved=0`` and ``nets_rerouted=460``, since it leaves filler cells out and counts every net whose wires differ: the detailed router redrew the wires of about 400 neighbours of the 54 nets while it searched for room.
 
-.. list-table:: Sign-off slack of the top before (run 9) and after the ECO (trial), ps
+.. list-table:: Sign-off slack of the top before the ECO (run 10's ``atc_top``, equal to run 9's) and after it (run 10's ``atc_top_wc_off``), ps
    :header-rows: 1
 
    * - Mode and corner
@@ -148,6 +176,9 @@ It counts ``cells_added=26``, ``cells_removed=0``, ``cells_moved=0`` and ``nets_
 
 The registers that the change reaches keep at least +128.7 ps of setup and +75.7 ps of hold at the slow corner in the stage's own extraction (``u_walker.u_walk_cache.lookup_match[7]`` and ``[14]``).
 Cell area grows from 4,882.8 to 4,885.3 um2 and wire from 1,182,894 to 1,183,126 um.
+
+The own checks of the ECO's level pass in run 10: scan flush of its final netlist (56,813 of 56,813 scan flops on whole chains, the new register in one of the top's chains), flat timing across the slice boundary (SS func +137.9 ps setup and +57.3 ps hold, FF func +28.3 ps hold), the four-state reset check of the patched RTL (0 of 57 control outputs unknown, in each of three reset orders), and the IR sum with the ECO's power (0.556% VDD and 0.748% VSS, against 2%).
+Sign-off's static drop is 8.87 mV VDD and 6.13 mV VSS, as release 1.3's, and its power 226.84 mW.
 
 What failed or was not checked
 ------------------------------

@@ -1,12 +1,13 @@
-Closure and release runs of commits 68a3c73 to 3c70b39
+Closure and release runs of commits 68a3c73 to f41a4f8
 =======================================================
 
-Nine runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
+Ten runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
 The clone stood beside the repository's own checkout, so that sign-off's ``lock`` compared the locked limits.
 Release 1.0 records the fourth run.
 The seventh, on commit 3672c2c, is recorded by release 1.1.
 The eighth, on commit e1c4997, gave the same figures, and release 1.2 records it.
-The ninth, on commit 3c70b39, has the slice's M5 straps at 2.7 um; both levels are SIGNOFF PASS, release 1.3 records it, and the README's figures name it.
+The ninth, on commit 3c70b39, has the slice's M5 straps at 2.7 um; both levels are SIGNOFF PASS, and release 1.3 records it.
+The tenth, on commit f41a4f8, rebuilds release 1.3 and adds the ``wc_off`` ECO of release 1.4 on its top; all three configurations are SIGNOFF PASS, release 1.4 records it, and the README's figures name it.
 
 Inputs since the closure record (``runs/records/closure.rst``)
 --------------------------------------------------------------
@@ -230,6 +231,36 @@ Release runs of run 9
 
 Release 1.3 (tag ``v1.3``) is the commit that records run 9 and these release runs. Both levels are signed off.
 
+Run 10, commit f41a4f8
+----------------------
+
+Inputs since run 9 that a layout step reads: none of release 1.3's. The ECO of release 1.4 is new: ``eco/wc_off/`` (patches, netlist edit, design file), ``mk/eco_source.mk``, ``tools/top_wc_off.mk``, ``flow/common/functional_eco.tcl``, ``flow/atc_top/eco_edit_netlist.tcl`` and ``flow/atc_top/draw_eco.tcl``, and ``signoff/atc_top_wc_off.toml``.
+Also new: the correlation steps fail on a miss, ``make signoff`` lists the top's (``signoff/pending``, row ``atc_top_correlation``), and the top's and the ECO's sign-off run on eight cores (was six).
+Log: ``release_14.log`` beside the build folder (``build-release11``); own checks in ``build/logs/release_checks.log``.
+It started at 08:52:42 UTC on 2026-12-25 in a fresh clone with an empty build folder, took 122 min 3 s, and ended with exit status 0.
+CI ran beside it on four pinned cores.
+
+* Release 1.3 rebuilt: the final DEFs and netlists of both levels have run 9's SHA-256 (``make release-1.3-layouts``), and the sign-off figures of both levels equal run 9's but for the bench's simulation time.
+* ``atc_slice``: SIGNOFF PASS, 28 checks (``runs/signoff_atc_slice.txt``), at 09:15 UTC. Setup +82.9 ps, hold +5.5 ps (FF, ``req_va[9]``).
+* ``atc_top``: SIGNOFF PASS, 29 checks (``runs/signoff_atc_top.txt``), at 10:04 UTC, 49 minutes on eight cores. Setup +93.0 ps, hold +13.0 ps, drop 8.87 mV VDD and 6.13 mV VSS, drc 3 of 3 in 404 of 2,016 windows.
+* ``atc_top_wc_off``: SIGNOFF PASS, 30 checks (``runs/signoff_atc_top_wc_off.txt``), at 10:54 UTC, 50 minutes. Setup +92.7 ps, hold +13.0 ps, ``frozen`` 7 of 7, goals 9 of 9 (26 cells added, none removed or moved, 460 nets rerouted), bench 16 of 16, coverage 100%, mutants 28 of 30 and 19 of 20, drc 3 of 3, 226.84 mW, drop 8.87 mV VDD and 6.13 mV VSS (``runs/records/eco_wc_off.rst``).
+* ``top-correlation`` printed ``LISTED``: 494 of 500 within 10%, as in run 9; ``slice-correlation`` passed with 500 of 500.
+* Every own check and bad-input case passed (``build/logs/release_checks.log``: 44 steps, no ``FAIL`` line), the ECO's proofs and their bad inputs, scan flush, flat timing and four-state reset check among them; after the sign-off runs, ``eco-wc-off-ir`` passed (sums 0.556% VDD and 0.748% VSS).
+* ``runs/signoff.csv``, which the run rewrites, holds run 10's figures, the ECO's for the first time; the commit that records run 10 holds it.
+* The technology stamp was written once.
+* CI (``.ci/run``, fresh clone of f41a4f8, empty HOME, cores 11 to 14, from 08:53 UTC beside run 10): 16 of 16 steps pass in 1,392 s; the top's mutants check took 1,130 s and the ECO's lock, design and bench 101 s.
+
+``make handoff`` ran after run 10 in the same clone and build folder (10:54 to 10:59 UTC; ``handoff_14.log``): the top's views come from the ECO's layout (``build/eco_wc_off/atc_top_wc_off.def``, ``.gds`` and its ``6_final.odb``), the manifest names commit f41a4f8 with the run's generated ``runs/`` files as uncommitted changes and lists 132 lines, and every read-back and each of the six one-corner view sessions passes.
+``make handoff-cases`` (10:59 to 11:00 UTC, 41 s): each of its 10 cases fails as it must, and the target passes.
+
+Release run of run 10
+---------------------
+
+``signoff run signoff/atc_top_wc_off.toml --release -j 8 --out build/signoff_release/atc_top_wc_off`` ran after ``make handoff-cases``, in the same clone and build folder; log ``release_eco_14.log`` beside the build folder.
+
+* ``atc_top_wc_off``: SIGNOFF PASS, 31 checks, 56 minutes (11:00 to 11:56 UTC); ``record`` passes 21 of 21 items against the figures that run 10 wrote, ``frozen`` 7 of 7, drc 3 of 3.
+
+The two levels of release 1.3 had their release runs with run 9, on the same layouts. Release 1.4 (tag ``v1.4``) is the commit that records run 10 and this release run. All three configurations are signed off; the top's correlation figure stays open as the README says.
 Margins that fell in run 9
 --------------------------
 
