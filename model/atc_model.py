@@ -162,7 +162,7 @@ class Memory:
         return other
 
 
-Registers = namedtuple("Registers", "enable pt_base")
+Registers = namedtuple("Registers", "enable pt_base wc_off", defaults=(0,))
 
 ENTRY_PRESENT = 1 << 0
 ENTRY_WRITABLE = 1 << 1
@@ -255,8 +255,9 @@ class Walk:
             self.result = WalkResult(CAUSE_CONTEXT, None)
             return
 
-        # Start from the deepest cached level
-        cached = walk_cache.lookup(pasid, self.va)
+        # Start from the deepest cached level, or with wc_off from the PASID table, inserting nothing
+        self.no_insert = bool(registers.wc_off)
+        cached = None if registers.wc_off else walk_cache.lookup(pasid, self.va)
         if cached is None:
             self.level = 5
             self.address = (registers.pt_base + pasid * 8) & PA_MASK
@@ -589,6 +590,7 @@ class Atc:
         self.walk_cache = WalkCache()
         self.walker = Walker(self.slave)
         self.enable = 0
+        self.wc_off = 0
         self.pt_base = 0
         self.axi_attr = 0
         self.counters = {REG_CNT_WALKS: 0, REG_CNT_WALK_FAULTS: 0, REG_CNT_WC_HITS: 0, REG_CNT_INVALIDATIONS: 0}
@@ -601,7 +603,7 @@ class Atc:
             self.slave.reset()
 
     def registers(self):
-        return Registers(self.enable, self.pt_base)
+        return Registers(self.enable, self.pt_base, self.wc_off)
 
     # Configuration
 
@@ -612,7 +614,8 @@ class Atc:
         if index == REG_CTRL:
             if write:
                 self.enable = data & 1
-            value = self.enable
+                self.wc_off = (data >> 1) & 1
+            value = self.enable | (self.wc_off << 1)
         elif index == REG_PT_BASE:
             if write:
                 self.pt_base = data & PT_BASE_MASK
@@ -624,6 +627,9 @@ class Atc:
         elif index == REG_WC_FLUSH:
             if write:
                 self.walk_cache.flush()
+                for walk in self.walker.slots:
+                    if walk is not None:
+                        walk.no_insert = True
             value = 0
         elif index in self.counters:
             if write:
