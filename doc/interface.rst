@@ -236,7 +236,7 @@ A valid, once raised, holds with its payload until the transfer or a reset of ``
      - The DMA engine takes the response.
    * - ``pa[51:0]``
      - out
-     - Physical address (0 on a fault); for type 3, the register's read data.
+     - Physical address; for type 3, the register's read data; 0 on every fault.
    * - ``size[1:0]``
      - out
      - Page size: 0 is 4 KB, 1 is 2 MB, 2 is 1 GB (0 on a fault and for type 3).
@@ -311,7 +311,7 @@ Requests that meet on one address
   Their responses carry that walk's result.
 - A request that misses on a page whose walk has finished, but whose entry is not yet written to the cache, takes the stored result.
 - Requests to different 4 KB pages of one large page each start their own walk; each fill writes its own cache entry.
-- A fill is written to the first way of the set whose valid bit is clear; when all four are valid, a per-slice victim pointer names the way and then moves to the next way. Which way a fill takes changes only which later requests hit.
+- A fill is written to the first way of the set whose valid bit is clear; when all four are valid, a per-slice victim pointer, which starts at way 0 after reset, names the way and then moves to the next way. Which way a fill takes changes only which later requests hit.
 - Two cache ways can hold overlapping entries (a 2 MB and a 4 KB entry, say). The lowest-numbered way that matches wins.
 - A walk that ends in a fault answers the requests waiting on it with that fault, and its miss-table entry takes no further requests.
 
@@ -478,6 +478,7 @@ Example: ``addr[63:12]`` = 0x0_0000_7F00_07FF with ``s`` = 1 has its lowest zero
 
 Invalidations complete one at a time, in arrival order.
 The port holds four invalidations in its input FIFO besides the one in progress, so a fifth waiting one holds ``ats_inv_ready`` low.
+While ``ats_cpl_ready`` is low the block takes ten: four in the input FIFO, one in progress, four in the completion FIFO and one on ``ats_cpl_*``.
 The completion goes out only when:
 
 - every cached entry that overlaps the range is dropped in every slice,
@@ -496,6 +497,7 @@ An access to an undefined index, or a write to a read-only register, faults with
 A type 3 request on any other slice faults with cause 6.
 The canonical check does not apply to type 3.
 Slice 0 holds ``req_ready`` low while a configuration access is in progress, so accesses complete in order.
+Bits outside a register's fields are ignored on a write and read 0 (for example ``PT_BASE`` bits 63:52 and ``AXI_ATTR`` bits 63:7).
 
 .. list-table::
    :header-rows: 1
@@ -547,6 +549,7 @@ Slice 0 holds ``req_ready`` low while a configuration access is in progress, so 
      - completions written into the completion FIFO (32 bits, wraps); one that a reset of ``msg_rst_n`` discards later is counted, and one that the controller drops at such a reset is not
 
 A change of ``PT_BASE``, ``enable`` or ``wc_off`` applies to walks that start after the write's response; cached translations stay until invalidated.
+A read address first offered after the response to an ``AXI_ATTR`` write carries the new value.
 
 Bit ``wc_off`` came with release 1.4, for bring-up and failure analysis: with it set we see every read of every walk on the AXI port, so a walk-cache fault can be told from a page-table fault without a write to ``WC_FLUSH`` ahead of each walk.
 While ``wc_off`` is 1, a walk that starts does not search the walk cache.
@@ -626,7 +629,7 @@ The DMA ports run straight from the slice to the top's north pins.
      - Sequence bit, toggled for each invalidation.
    * - ``inv_addr[63:12]``, ``inv_s``, ``inv_pasid[19:0]``, ``inv_global``
      - in
-     - The range, as on ``ats_inv_*``.
+     - The range, as on ``ats_inv_*``; valid in the cycle of ``inv_valid`` only.
    * - ``inv_done``, ``inv_done_seq``
      - out
      - One-cycle pulse: the sweep is over and lookups are open again; with the invalidation's ``inv_seq``.
@@ -648,3 +651,5 @@ The DMA ports run straight from the slice to the top's north pins.
    * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
      - in, in, out
      - Scan.
+
+The top raises ``inv_valid`` only after ``inv_done`` and ``inv_drained`` of the previous invalidation, sends a fill only for an entry whose walk request it has taken, in a later cycle, and answers each ``cfg_valid`` with one ``cfg_rvalid``, in a later cycle.

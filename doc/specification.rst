@@ -217,6 +217,7 @@ The slice reserves them at the port with ``req_ready``.
 
 Let ``pending`` be the number of requests held in the skid buffer and in R0 to L3, and ``free`` the free count of one resource.
 For the response FIFO, ``free`` leaves out places reserved for releases and configuration answers.
+One place is always kept for a configuration answer, so with ``rsp_ready`` low a slice accepts at most seven hits.
 The value of ``req_ready`` for the next cycle is 1 only when, for the miss table, the pool and the response FIFO alike::
 
     free - pending - req_ready >= 1
