@@ -511,7 +511,7 @@ Bits outside a register's fields are ignored on a write and read 0 (for example 
      - ``CTRL``
      - read/write
      - 0
-     - bit 0 ``enable``: walks run; when 0 every walk ends in a context fault without a read. Bit 1 ``wc_off`` (release 1.4): walks neither search nor fill the walk cache
+     - bit 0 ``enable``: walks run; when 0 every walk ends in a context fault without a read. Bit 1 ``wc_off``: walks neither search nor fill the walk cache
    * - 0x01
      - ``PT_BASE``
      - read/write
@@ -551,7 +551,7 @@ Bits outside a register's fields are ignored on a write and read 0 (for example 
 A change of ``PT_BASE``, ``enable`` or ``wc_off`` applies to walks that start after the write's response; cached translations stay until invalidated.
 A read address first offered after the response to an ``AXI_ATTR`` write carries the new value.
 
-Bit ``wc_off`` came with release 1.4, for bring-up and failure analysis: with it set we see every read of every walk on the AXI port, so a walk-cache fault can be told from a page-table fault without a write to ``WC_FLUSH`` ahead of each walk.
+Bit ``wc_off`` serves bring-up and failure analysis. With it set we see every read of every walk on the AXI port, so a walk-cache fault can be told from a page-table fault without a write to ``WC_FLUSH`` ahead of each walk.
 While ``wc_off`` is 1, a walk that starts does not search the walk cache.
 It reads the PASID-table entry and then levels 4 down to its leaf, as a walk that misses the walk cache does, and ``CNT_WC_HITS`` does not count it.
 An entry is inserted only while the bit is 0.
@@ -561,8 +561,7 @@ For example, with a 4 KB page behind a cached level-2 entry, a walk with ``wc_of
 A walk starts after the write's response when the request that caused it was accepted by a slice after the response to the ``CTRL`` write was transferred on ``dma0_rsp``.
 For a walk that is in flight when the bit is written, whether its entries go in is free, since that changes only how many reads appear later.
 A walk that is in flight at an invalidation or at a write to ``WC_FLUSH`` inserts nothing, also when ``wc_off`` returns to 0 before its reads come back.
-Bits 63:2 of a ``CTRL`` write are ignored and read 0, so a read of ``CTRL`` returns ``enable`` in bit 0 and ``wc_off`` in bit 1.
-In release 1.3 bit 1 read 0, so software can tell the two releases apart by writing the bit and reading it back.
+Release 1.3 has no bit 1 (it reads 0), so software can tell it from later releases by writing the bit and reading it back.
 A walk with ``enable`` = 0 ends without a read and is not counted in ``CNT_WC_HITS``, whatever ``wc_off`` holds.
 A change of ``PT_BASE`` does not empty the walk cache, whose PASID-table entries then still point into the old table: software writes ``WC_FLUSH`` after it, or sets ``wc_off`` while it tries a new table.
 
