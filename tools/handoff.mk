@@ -27,11 +27,9 @@ HANDOFF_THREADS ?= 2
 HANDOFF_SLICE_DEF ?= build/flow_slice/atc_slice_6_final.def
 HANDOFF_SLICE_ODB ?= build/flow_slice/results/asap7/atc_slice/base/6_final.odb
 HANDOFF_SLICE_GDS ?= build/flow_slice/results/asap7/atc_slice/base/6_final.gds
-# The top of release 1.4 is the wc_off ECO's layout (tools/top_wc_off.mk),
-# made on the released top of release 1.3
-HANDOFF_TOP_DEF   ?= build/eco_wc_off/atc_top_wc_off.def
-HANDOFF_TOP_ODB   ?= build/eco_wc_off/flow/results/asap7/atc_top/base/6_final.odb
-HANDOFF_TOP_GDS   ?= build/eco_wc_off/atc_top_wc_off.gds
+HANDOFF_TOP_DEF   ?= build/flow_top/atc_top_final.def
+HANDOFF_TOP_ODB   ?= build/flow_top/results/asap7/atc_top/base/6_final.odb
+HANDOFF_TOP_GDS   ?= build/flow_top/results/asap7/atc_top/base/6_final.gds
 
 # Flow set-up files for the next blocks (don't-use list, clock cells, layer RC,
 # stage margins) go into build/handoff/setup/ by a target of their own; name it
@@ -308,7 +306,7 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_VIEWS) $(HANDOFF_READS) $(HANDOFF_DIR)/cl
 # files before a view reads them, and the top is laid out on the ECO'd slice.
 # A rule's prerequisites alone would reach the final stage's files without the
 # ECO stage. Each step does nothing when its inputs are unchanged.
-HANDOFF_LAYOUT_STEPS = slice-final slice-eco slice-views top-final top-eco top-eco-wc-off
+HANDOFF_LAYOUT_STEPS = slice-final slice-eco slice-views top-final top-eco
 
 .PHONY: handoff handoff-layouts
 handoff-layouts:

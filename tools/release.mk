@@ -1,9 +1,8 @@
 # Every result from committed files, in one command:
 #
 #   make signoff     both levels from RTL to GDS, their views, reports and
-#                    pictures, and the wc_off ECO on the top; then the whole
-#                    sign-off of atc_slice, of atc_top (release 1.3) and of the
-#                    ECO (release 1.4), one after the other, each recorded in
+#                    pictures; then the whole sign-off of atc_slice and of
+#                    atc_top, one after the other, each recorded in
 #                    runs/signoff.csv, with the own checks and equivalence
 #                    checks running beside them (build/logs/release_checks.log);
 #                    last the IR stand-in and the excerpts, which read the
@@ -17,11 +16,8 @@
 # fails at the end when any step failed.
 
 # Layouts, views, pictures and reports, in order
-# The released design of release 1.3 first, then the wc_off ECO of release 1.4
-# on its top (tools/top_wc_off.mk)
 LAYOUT_STEPS = slice-place slice-final slice-eco slice-views slice-final-picture slice-clock-report slice-correlation \
-               top-final top-eco top-place-report top-final-picture top-power-sources top-correlation top-clock-report \
-               eco-wc-off-source eco-wc-off-synth top-eco-wc-off top-eco-wc-off-picture
+               top-final top-eco top-place-report top-final-picture top-power-sources top-correlation top-clock-report
 
 # Own checks and equivalence checks of the layouts; they run beside the two
 # whole sign-offs, which stay one after the other
@@ -31,11 +27,10 @@ LAYOUT_STEPS = slice-place slice-final slice-eco slice-views slice-final-picture
 CHECK_STEPS = check-floorplan-slice check-floorplan-top check-vt check-reset-x reset-random check-scan-slice check-scan-top \
               flat-timing check-cases-slice check-cases-top check-cases-vt check-cases-reset-x check-cases-reset-random \
               check-cases-scan check-cases-flat check-cases-correlate review-cases sync-late-cases mutant-cases mutant-proofs \
-              eqcheck eqcheck-bad cell-report clock-reports \
-              release-1.3-layouts eco-wc-off-eqcheck eco-wc-off-eqcheck-bad eco-wc-off-scan eco-wc-off-flat eco-wc-off-reset-x
+              eqcheck eqcheck-bad cell-report clock-reports
 
 # Steps that read the sign-off runs' power files and reports
-AFTER_STEPS = check-ir check-cases-ir check-excerpts signoff-excerpts ir-rows eco-wc-off-ir
+AFTER_STEPS = check-ir check-cases-ir check-excerpts signoff-excerpts ir-rows
 
 # Listed misses: a layout step that fails for a known reason of the design
 # stands in signoff/pending under its name or under the level's key
@@ -45,7 +40,7 @@ AFTER_STEPS = check-ir check-cases-ir check-excerpts signoff-excerpts ir-rows ec
 # $(call listed_reason,STEP)
 listed_reason = sed -n -E "s/^($(1)|atc_$$(echo $(1) | tr - _))[[:space:]]+//p" signoff/pending
 
-.PHONY: signoff signoff-slice signoff-top signoff-top-wc-off
+.PHONY: signoff signoff-slice signoff-top
 signoff:
 	mkdir -p build/logs
 	status=0; \
@@ -66,7 +61,7 @@ signoff:
 	  done > build/logs/release_checks.log 2>&1; \
 	  grep -q '^FAIL ' build/logs/release_checks.log && exit 1; exit 0 ) & \
 	checks_pid=$$!; \
-	for step in signoff-slice signoff-top signoff-top-wc-off; do \
+	for step in signoff-slice signoff-top; do \
 	  echo "== $$step"; \
 	  $(MAKE) --no-print-directory $$step || { echo "FAIL $$step"; status=1; }; \
 	done; \
@@ -85,9 +80,6 @@ signoff-slice:
 
 signoff-top:
 	signoff run signoff/atc_top.toml -j 8 --record --out build/signoff/atc_top
-
-signoff-top-wc-off:
-	signoff run signoff/atc_top_wc_off.toml -j 8 --record --out build/signoff/atc_top_wc_off
 
 # Cell counts of both levels at synthesis, and the threshold shares of the
 # final layouts, into runs/cells.txt
@@ -113,7 +105,6 @@ clock-reports: slice-clock-report top-clock-report
 signoff-excerpts:
 	python3 flow/common/signoff_excerpt.py build/signoff/atc_slice $(shell git log -1 --format=%h) > runs/signoff_atc_slice.txt
 	python3 flow/common/signoff_excerpt.py build/signoff/atc_top $(shell git log -1 --format=%h) > runs/signoff_atc_top.txt
-	python3 flow/common/signoff_excerpt.py build/signoff/atc_top_wc_off $(shell git log -1 --format=%h) > runs/signoff_atc_top_wc_off.txt
 
 # Summaries of the flat timing and IR drop checks into runs/
 .PHONY: check-excerpts

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
 # The project's test command (make test), which CI runs.
-# Scope: the reference model, the function groups of sign-off at both levels
-# and the bench of the wc_off ECO of release 1.4,
+# Scope: the reference model, the function groups of sign-off at both levels,
 # the four-state reset check and its random-start run, each level through
 # placement with its early sign-off, the floorplan and scan-target check, and the equivalence of the
 # netlists that placement reads and writes. The builds to GDS, the checks of
@@ -15,9 +14,7 @@
 # other step runs at a lower priority (nice 10), so that it takes the cores
 # that the mutants check leaves idle in its single-threaded parts:
 #   lane 1  top-mutants
-#   lane 2  top-function (lock, design, bench, coverage), then slice-function,
-#           then eco-function (lock, design and bench of the wc_off ECO's
-#           patched copy)
+#   lane 2  top-function (lock, design, bench, coverage), then slice-function
 #   lane 3  model-test, reset-x, reset-random, then the layout steps in their order; the
 #           slice's early sign-off runs beside the slice views and the top's
 #           placement
@@ -94,8 +91,6 @@ function_lane() {
     --only lock,design,bench,coverage -j 1 --out build/ci/top_function
   step slice-function $low signoff run signoff/atc_slice.toml \
     --only lock,design,coverage,mutants -j 1 --out build/ci/slice_function
-  step eco-function $low bash -c "make eco-wc-off-source && signoff run signoff/atc_top_wc_off.toml \
-    --only lock,design,bench -j 1 --out build/ci/eco_function"
 }
 function_lane > build/ci/function-lane.out 2>&1 &
 background_pids="$background_pids $!"
