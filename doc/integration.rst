@@ -415,9 +415,7 @@ Hand-off views
 
 ``make handoff`` builds every view of both levels from the final layouts into ``build/handoff/``, and reads each one back with the tool that consumes it.
 From an empty build folder it first runs the layout steps of both levels, the post-route ECO stages included (run C).
-From release 1.4 on, the top's views come from the layout of the ``wc_off`` ECO (``build/eco_wc_off``), made on release 1.3's final top; the slice's views are release 1.3's.
-The ECO changes no port, pin or outline, so the pin map is release 1.3's, and the netlist, SPEF, Liberty and GDS carry the 26 added cells.
-Software that must run on both releases can tell them apart by writing ``CTRL`` bit 1 and reading it back (``doc/interface.rst``, section Configuration registers).
+Software can tell release 1.3 from later releases by writing ``CTRL`` bit 1 and reading it back (``doc/interface.rst``, section Configuration registers).
 ``build/handoff/MANIFEST.txt`` lists each view with its size, SHA-256 and the run and commit that built it.
 Nothing generated is committed.
 
