@@ -35,7 +35,7 @@ SLICE_SDC   = constraints/atc_slice.sdc
 # working tree do not reach a run; a file is rewritten only when it differs
 SLICE_RTL_REV  ?= HEAD
 SLICE_RTL_COPY  = $(SLICE_SYN)/rtl
-SLICE_RTL_FILES = rtl/atc_pkg.sv rtl/atc_sram.sv rtl/atc_clock_gate.sv \
+SLICE_RTL_FILES = rtl/atc_pkg.sv rtl/atc_sram.sv rtl/atc_clock_gate.sv rtl/atc_round_robin.sv \
                   $(sort $(filter rtl/atc_slice_%.sv,$(shell git ls-tree --name-only $(SLICE_RTL_REV) rtl/))) \
                   rtl/atc_slice.sv
 SLICE_RTL = $(addprefix $(SLICE_RTL_COPY)/,$(notdir $(SLICE_RTL_FILES)))
