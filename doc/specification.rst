@@ -204,6 +204,12 @@ All of this is done in one cycle, and the entry and the slot are flops written a
 A request at L3 in the next cycle therefore sees the entry just allocated, so back-to-back misses to one page never start two walks.
 Parked requests share the entry's VA[47:12], so the slot keeps only VA[11:0].
 
+The walk request is a register in front of ``mreq_*``, loaded whenever it is empty or the walker takes it.
+Entries that wait for a walk are sent in round-robin order of their index.
+After entry ``i`` the next request goes to the first waiting entry above ``i``, wrapping round to entry 0, so an entry is sent within ``MT_ENTRIES`` walk requests of its allocation.
+A stream of misses to new pages can allocate entries faster than the walker takes walk requests (eight walks at a time, each as long as its AXI reads).
+With a fixed lowest-first order, entries freed and allocated again would then pass a waiting higher entry for as long as the stream lasts.
+
 An entry matches at L3 when it is not free and not stale.
 During an invalidation's drain a stale entry still matches (section Invalidation in the slice).
 An entry is matched in every live state, so a request that reads the SRAM just before its page is installed still finds the entry and parks on it.
