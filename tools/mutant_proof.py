@@ -45,7 +45,7 @@ endmodule
 endmodule
 (* blackbox *) module atc_slice_set_state (
   input logic clk, rst_n, pin_rst_n, input logic [7:0] read_set, output logic [3:0] read_valid,
-  output logic read_large, input logic install_write, input logic [3:0] install_way, input logic install_large,
+  output logic [255:0] large_page, input logic install_write, input logic [3:0] install_way, input logic install_large,
   input logic sweep_write, input logic [7:0] sweep_set, input logic [3:0] sweep_clear, input logic sweep_large);
 endmodule
 (* blackbox *) module atc_sram (input logic clk, enable, write, input logic [7:0] address,
