@@ -358,7 +358,7 @@ The slice then runs these steps.
 #. It drains the skid buffer and R0 to L3, and on slice 0 waits for a configuration answer in progress to reach the response FIFO.
    A request in the drain was accepted before the invalidation, so it may still park on a stale entry.
    An install whose slot is already in the pipeline completes its SRAM write here.
-#. It sweeps the cache. Each candidate set is read from the SRAM, and every valid way that overlaps the range is cleared.
+#. It sweeps the cache. Each candidate set (section Overlap test) is read from the SRAM, and every valid way that overlaps the range is cleared.
    The large-page flag of the set is cleared when no valid large-page way is left in it.
 #. It accepts lookups again and pulses ``inv_done`` with ``inv_done_seq`` equal to ``inv_seq``.
 
@@ -391,8 +391,15 @@ A 2 MB entry for VA 0x7F0_0120_0000 (VA[24] = 1) does not, and a 1 GB entry for 
 Candidate sets are those whose index lies in the range's product restricted to VA[19:12], and those whose large-page flag is set.
 A 4 KB entry can only overlap the range in a set of the first kind, because its set index is cared for.
 A large entry can sit in any set, which is what the flag tracks.
-The sweep takes one candidate set a cycle by a find-next search over the 256 candidate bits, and the SRAM read and the overlap test are pipelined.
-A 4 KB invalidation with no large pages in the slice sweeps one set, and a range of 1 MB or more sweeps all 256 (320 ns at 800 MHz).
+The sweep issues one set a cycle, the lowest candidate above the set it issued last, found by a search over the 256 candidate bits within the cycle.
+It ends at the first cycle that finds no candidate left, and the SRAM read and the overlap test follow in L1 to L3.
+The flags are read as the sweep goes.
+No install starts once the invalidation has arrived, and the drain lets the last one finish, so only the sweep itself changes a flag, and only in a set it has passed.
+
+With N candidate sets, ``inv_done`` rises N + 4 cycles after the last drain cycle and ``req_ready`` one cycle later.
+At an idle slice the drain takes one cycle, and ``req_ready`` is low for N + 7 cycles: one with the registered ``inv_valid``, one of drain, N that issue sets, one that finds no candidate left, two in which the last set passes L2 and L3, one in which the empty pipeline ends the sweep, and one to register ``req_ready``.
+For example, a 4 KB invalidation with no large page in the slice has one candidate set and reopens lookups 6 cycles after the drain, so ``req_ready`` of an idle slice is low for 8 cycles (10 ns).
+A range of 1 MB or more has all 256 sets and reopens lookups 261 cycles after the drain (263 cycles of ``req_ready`` low at an idle slice, 329 ns at 800 MHz).
 
 Configuration requests
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1186,7 +1193,7 @@ Its runs are named by their plusargs.
    * - ``test=walkcache``
      - W = 0 and XD = 1 at upper levels, walks of neighbouring pages through the walk cache; in release 1.4 also ``CTRL.wc_off``: every read of each walk from the PASID-table entry down, ``CNT_WC_HITS``, walk-cache hits again once the bit is cleared, and writes of the bit with walks in flight
    * - ``test=inval``
-     - invalidations during queued fills, parked requests, installed entries with parked requests and ``rsp_ready`` low, back to back
+     - invalidations during queued fills, parked requests, installed entries with parked requests and ``rsp_ready`` low, back to back; case ``inv_sweep``: the cycles of ``req_ready`` low at idle slices for one, four, five and 256 candidate sets
    * - ``test=faults``
      - every fault cause, at each level of the walk
    * - ``test=config``
