@@ -217,6 +217,13 @@ The margins are the project's table, ``flow/tech/stage_margins.txt``, not the ki
 Repair at a stage aims at that slack (``SETUP_SLACK_MARGIN`` and ``HOLD_SLACK_MARGIN``, set by ``flow/common/stage_margins.tcl``).
 The placement and tree margins cover the wire estimate, and the route margins cover extraction and crosstalk.
 
+Both levels set each row in a hook ahead of the repair that it governs:
+
+* the placement row in the floorplan hook (``PRE_FLOORPLAN_TCL``), for the setup repair at the end of the floorplan step, since the placement step itself repairs only slew, capacitance and fanout;
+* the clock tree row in ``POST_CTS_TCL``, which runs the repair after the tree itself;
+* the global route row in the global-route hook, for the repair after global routing;
+* the detailed route row in the ECO stage after routing, whose setup aim may be higher, because it keeps the setup slack that the routed layout already has.
+
 Using the set-up
 ----------------
 

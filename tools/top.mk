@@ -130,7 +130,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SYN)/atc_top.v $(TOP_SDC) flow/atc_top/config.mk \
                        flow/atc_top/rows.tcl flow/atc_top/passthrough.tcl flow/atc_top/slice_reset.tcl flow/atc_top/pin_access.tcl \
                        flow/atc_top/scan.tcl \
                        flow/atc_top/pdn.tcl $(TOP_SLICE_LEF) $(TOP_SLICE_LIB) $(TOP_SLICE_LIB_FAST) \
-                       $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/tech.mk
+                       flow/common/stage_margins.tcl $(TECH_DIR)/layer_rc.tcl $(TECH_DIR)/stage_margins.tcl $(TECH_DIR)/tech.mk
 $(eval $(call content_stamp,$(TOP_STAMPS)/floorplan.sha,$(TOP_FLOORPLAN_INPUTS),$(TOP_LIBS) $(TOP_DONT_USE_LAYOUT)))
 
 # ORFS judges its stages by date, so the netlist goes in as its synthesis

@@ -29,8 +29,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_SLICE_LIB_FAST)
 export LAYER_PARASITICS_FILE = $(TOP_TECH)/layer_rc.tcl
 export STAGE_MARGINS         = $(TOP_TECH)/stage_margins.tcl
 
-# Floorplan: die from the slice size, slices in two rows, pins by edge, regions,
-# taps in every row, the pass-through bus placed by bit, the slice reset spine
+# Floorplan: die from the slice size and the placement-stage margins, slices in
+# two rows, pins by edge, regions, taps in every row, the pass-through bus placed
+# by bit, the slice reset spine
 export PRE_FLOORPLAN_TCL   = $(TOP_FLOW)/die_area.tcl
 export FOOTPRINT_TCL       = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macro_place.tcl
