@@ -5,6 +5,7 @@
 #   make eqcheck-slice-final    slice final routed netlist
 #   make eqcheck-top            top synthesis netlist of CI, slices as black boxes
 #   make eqcheck-top-views      top synthesis netlist on the slice views
+#   make eqcheck-top-place      top placed netlist, slices as black boxes
 #   make eqcheck-top-final      top final routed netlist, slices as black boxes
 #   make eqcheck-bad            each check on a copy with one gate changed, and each guard
 #                               of check.py on a bad input; passes when all fail
@@ -54,6 +55,10 @@ EQCHECK_PLACE_COPY = $(EQCHECK_PLACE_DIR)/atc_slice_3_place_no_scan_out.v
 EQCHECK_FINAL_DIR = $(EQCHECK_DIR)/slice_final
 EQCHECK_FINAL_NETLIST = $(EQCHECK_FINAL_DIR)/atc_slice_6_final.v
 EQCHECK_FINAL_COPY = $(EQCHECK_FINAL_DIR)/atc_slice_6_final_no_scan_out.v
+
+EQCHECK_TOP_PLACE_DIR = $(EQCHECK_DIR)/top_place
+EQCHECK_TOP_PLACE_NETLIST = $(EQCHECK_TOP_PLACE_DIR)/atc_top_3_place.v
+EQCHECK_TOP_PLACE_COPY = $(EQCHECK_TOP_PLACE_DIR)/atc_top_3_place_no_scan_out.v
 
 EQCHECK_TOP_FINAL_DIR = $(EQCHECK_DIR)/top_final
 EQCHECK_TOP_FINAL_NETLIST = $(EQCHECK_TOP_FINAL_DIR)/atc_top_6_final.v
@@ -137,6 +142,30 @@ eqcheck-top-views: top-synth
 	  --netlist $(TOP_SYN)/atc_top.v --stages $(TOP_SYN)/stages
 
 # ------------------------------------------------------------------------------
+# Top placed netlist: the top's hooks have swapped the scan flops, buffered the
+# pass-through bus, moved the slices' rst_n to a root of its own, stitched the
+# chains and taken the paired repeaters off the DMA wires. Settings as
+# eqcheck-top-final. The file has no rule here: the top's placement is made by
+# top-place in tools/top.mk.
+
+$(EQCHECK_TOP_PLACE_COPY): $(EQCHECK_TOP_RES)/3_place.odb tools/eqcheck/write_netlist.tcl
+	$(EQCHECK_SAME_RES)
+	mkdir -p $(@D)
+	ODB_FILE=$< NETLIST=$(EQCHECK_TOP_PLACE_NETLIST) NETLIST_COPY=$@ REMOVE_PORTS=scan_out \
+	  $(EQCHECK_WRITE) > $(@D)/write_netlist.log 2>&1 || { tail -5 $(@D)/write_netlist.log; exit 1; }
+
+.PHONY: eqcheck-top-place eqcheck-top-place-bad
+eqcheck-top-place: $(EQCHECK_TOP_PLACE_COPY)
+	$(EQCHECK_RUN) $(EQCHECK_TOP) $(EQCHECK_SCAN) --work $(EQCHECK_TOP_PLACE_DIR)/check \
+	  --netlist $(EQCHECK_TOP_PLACE_COPY)
+
+eqcheck-top-place-bad: $(EQCHECK_TOP_PLACE_COPY)
+	mkdir -p $(EQCHECK_BAD_DIR)
+	$(EQCHECK_BAD_GATE) $(EQCHECK_FAULT) $(EQCHECK_TOP_PLACE_COPY) $(EQCHECK_BAD_DIR)/atc_top_3_place.v
+	$(EQCHECK_RUN) $(EQCHECK_TOP) $(EQCHECK_SCAN) --work $(EQCHECK_TOP_PLACE_DIR)/check_bad \
+	  --expect different --netlist $(EQCHECK_BAD_DIR)/atc_top_3_place.v
+
+# ------------------------------------------------------------------------------
 # Top final netlist: slices compared at their pins, the top's own chains
 # stitched. scan_out has all 36 bits off both designs, since the reference
 # takes off whole ports only: the eight slices' scan_out pins, which drive
@@ -183,6 +212,7 @@ eqcheck-port-bad: slice-synth
 # All checks, and all failing cases
 
 .PHONY: eqcheck eqcheck-bad
-eqcheck: eqcheck-slice eqcheck-slice-place eqcheck-slice-final eqcheck-top eqcheck-top-final
+eqcheck: eqcheck-slice eqcheck-slice-place eqcheck-slice-final eqcheck-top eqcheck-top-place \
+         eqcheck-top-final
 eqcheck-bad: eqcheck-slice-bad eqcheck-slice-place-bad eqcheck-slice-final-bad eqcheck-top-bad \
-             eqcheck-top-final-bad eqcheck-drop-bad eqcheck-port-bad
+             eqcheck-top-place-bad eqcheck-top-final-bad eqcheck-drop-bad eqcheck-port-bad
