@@ -3,9 +3,10 @@
 # Scope: the reference model, the function groups of sign-off at both levels
 # and the bench of the wc_off ECO of release 1.4,
 # the four-state reset check and its random-start run, each level through
-# placement with its early sign-off, the floorplan and scan-target check, and the equivalence of the
-# netlists that placement reads and writes. The builds to GDS, the checks of
-# the final layouts and the checks' bad inputs belong to make signoff.
+# placement with its early sign-off, the floorplan and scan-target check, and
+# the equivalence with the RTL of each level's placed netlist and of the top's
+# synthesis netlist. The builds to GDS, the checks of the final layouts and the
+# checks' bad inputs belong to make signoff.
 #
 # Each step prints PASS, FAIL or MISS with its time; logs go to
 # build/ci/NAME.log. The exit status is 1 when any step failed.
@@ -129,12 +130,15 @@ step_in_background slice-early $low signoff run signoff/atc_slice.toml \
 step slice-views $low make slice-views
 
 # Top through placement: floorplan and scan targets, early sign-off of the
-# placed DEF, equivalence of the netlist that placement starts from
+# placed DEF, equivalence of the netlist that placement starts from and of the
+# placed netlist. The synthesis proof takes seconds and tells a fault of
+# synthesis from one of the top's placement hooks.
 step top-place $low make top-place
 step top-floorplan-targets $low make check-floorplan-top
 step top-early $low signoff run signoff/atc_top.toml \
   --early build/flow_top/atc_top_place.def --out build/ci/top_early
 step top-eqcheck-synth $low make eqcheck-top-views
+step top-eqcheck-place $low make eqcheck-top-place
 
 # Background lanes: wait for them and print their lines
 for pid in $background_pids; do
@@ -147,7 +151,7 @@ done
 # Every step of the list has an outcome
 for name in model-test top-mutants top-function slice-function eco-function reset-x reset-random slice-place \
   slice-floorplan-targets slice-eqcheck-place slice-early slice-views top-place \
-  top-floorplan-targets top-early top-eqcheck-synth; do
+  top-floorplan-targets top-early top-eqcheck-synth top-eqcheck-place; do
   if ! grep -q " $name\$" "$results"; then
     echo "FAIL $name: it ended without an outcome"
     echo "FAIL $name" >> "$results"
