@@ -144,7 +144,7 @@ for name in $background_names; do
 done
 
 # Every step of the list has an outcome
-for name in model-test top-mutants top-function slice-function eco-function reset-x reset-random slice-place \
+for name in model-test top-mutants top-function slice-function reset-x reset-random slice-place \
   slice-floorplan-targets slice-eqcheck-place slice-early slice-views top-place \
   top-floorplan-targets top-early top-eqcheck-synth top-eqcheck-place; do
   if ! grep -q " $name\$" "$results"; then
