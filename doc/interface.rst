@@ -309,6 +309,7 @@ Requests that meet on one address
 
 - Requests to one 4 KB page that miss while a walk for that page is outstanding wait for that walk; no second walk starts.
   Their responses carry that walk's result.
+  This holds for requests accepted before an invalidation too, while the slice drains them. A request accepted after an invalidation does not wait for a walk that was outstanding when the invalidation arrived, and starts its own.
 - A request that misses on a page whose walk has finished, but whose entry is not yet written to the cache, takes the stored result.
 - Requests to different 4 KB pages of one large page each start their own walk; each fill writes its own cache entry.
 - A fill is written to the first way of the set whose valid bit is clear; when all four are valid, a per-slice victim pointer names the way and then moves to the next way. Which way a fill takes changes only which later requests hit.

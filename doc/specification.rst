@@ -165,6 +165,9 @@ Both are flops.
    * - stale
      - 1
      - takes no new requests
+   * - drain match
+     - 1
+     - made stale by the current invalidation, so it still takes requests in the drain
    * - PASID
      - 20
      - from the allocating request
@@ -205,7 +208,9 @@ A request at L3 in the next cycle therefore sees the entry just allocated, so ba
 Parked requests share the entry's VA[47:12], so the slot keeps only VA[11:0].
 
 An entry matches at L3 when it is not free and not stale.
-During an invalidation's drain a stale entry still matches (section Invalidation in the slice).
+During an invalidation's drain an entry also matches when its drain match bit is set.
+The bit is set for every live entry that is not yet stale when the invalidation marks the entries, and for every entry allocated in the drain.
+A faulting fill clears it, and the next invalidation clears it in every entry that is already stale, so an entry stale from a fault or from an earlier invalidation never matches.
 An entry is matched in every live state, so a request that reads the SRAM just before its page is installed still finds the entry and parks on it.
 
 Credits
@@ -356,7 +361,7 @@ The slice then runs these steps.
 #. It marks stale every live miss-table entry: walking, filled and installed, including an entry whose fill arrives in the same cycle.
    An entry allocated during the drain is stale from its allocation.
 #. It drains the skid buffer and R0 to L3, and on slice 0 waits for a configuration answer in progress to reach the response FIFO.
-   A request in the drain was accepted before the invalidation, so it may still park on a stale entry.
+   A request in the drain was accepted before the invalidation, so it still parks on the entry of its page that this invalidation made stale or that an earlier request of the drain allocated, and its page is walked once.
    An install whose slot is already in the pipeline completes its SRAM write here.
 #. It sweeps the cache. Each candidate set is read from the SRAM, and every valid way that overlaps the range is cleared.
    The large-page flag of the set is cleared when no valid large-page way is left in it.
