@@ -10,8 +10,10 @@ const
   -- The plan's first rules. Set true to run one and record its counterexample.
   -- OLD_STALE_RULE: an invalidation marks stale only entries not yet written.
   -- OLD_FAULT_RULE: a faulting fill leaves its entry open to new requests.
+  -- OLD_DRAIN_RULE: a stale entry takes no request, also in the drain (release 1.4).
   OLD_STALE_RULE: false;
   OLD_FAULT_RULE: false;
+  OLD_DRAIN_RULE: false;
 
 type
   Page: 0..PAGES-1;
@@ -38,6 +40,7 @@ type
   MissEntry: record
     state: EntryState;
     stale: boolean;
+    drain_match: boolean;
     page: Page;
     walk_version: Version;
     version: Version;
@@ -97,6 +100,7 @@ procedure clear_entry(e: Entry);
 begin
   entries[e].state := E_FREE;
   undefine entries[e].stale;
+  undefine entries[e].drain_match;
   undefine entries[e].page;
   undefine entries[e].walk_version;
   undefine entries[e].version;
@@ -163,6 +167,14 @@ begin
     if pool[i].valid & releasable(pool[i].entry) then return true; endif;
   endfor;
   return false;
+end;
+
+-- An entry takes a request at L3 when it is live and not stale, or in the drain
+-- when the current invalidation made it stale
+function matches(e: Entry; p: Page): boolean;
+begin
+  return entries[e].state != E_FREE & entries[e].page = p
+    & (!entries[e].stale | (inv_state = I_DRAIN & entries[e].drain_match & !OLD_DRAIN_RULE));
 end;
 
 -- Response FIFO write; the data, stale and fault checks
@@ -260,7 +272,7 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
       else
         matched := false;
         for e: Entry do
-          if !matched & entries[e].state != E_FREE & !entries[e].stale & entries[e].page = l3.page then
+          if !matched & matches(e, l3.page) then
             matched := true;
             if entries[e].state = E_WALKING then
               parked := false;
@@ -284,12 +296,18 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
           endif;
         endfor;
         if !matched then
+          for e: Entry do
+            assert !(entries[e].state = E_WALKING & entries[e].page = l3.page
+                     & (!entries[e].stale | (inv_state = I_DRAIN & entries[e].drain_match)))
+              "second walk for a page whose walk is outstanding";
+          endfor;
           allocated := false;
           for e: Entry do
             if !allocated & entries[e].state = E_FREE then
               allocated := true;
               entries[e].state := E_WALKING;
-              entries[e].stale := false;
+              entries[e].stale := inv_state = I_DRAIN;
+              entries[e].drain_match := inv_state = I_DRAIN;
               entries[e].page := l3.page;
               entries[e].walk_version := table[l3.page];
               parked := false;
@@ -381,6 +399,7 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
       endif;
       if fault & !OLD_FAULT_RULE then
         entries[fill].stale := true;
+        entries[fill].drain_match := false;
       endif;
       assert install_count < ENTRIES "fill queue overflow";
       install_queue[install_count] := fill;
@@ -450,10 +469,12 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
       for e: Entry do
         if OLD_STALE_RULE then
           if entries[e].state = E_WALKING | entries[e].state = E_FILLED then
+            entries[e].drain_match := !entries[e].stale;
             entries[e].stale := true;
           endif;
         else
           if entries[e].state != E_FREE then
+            entries[e].drain_match := !entries[e].stale;
             entries[e].stale := true;
           endif;
         endif;
