@@ -457,7 +457,7 @@ Each walk request passes one register stage in the central channel before the wa
 
 A walk first searches the walk cache and starts from the deepest entry that matches, with that entry's table address, W and XD.
 Without a match it starts at the PASID table.
-With ``CTRL.wc_off`` = 1 (release 1.4) the search matches nothing, so the walk starts at the PASID table and reads every level down to its leaf.
+With ``CTRL.wc_off`` = 1 the search matches nothing, so the walk starts at the PASID table and reads every level down to its leaf.
 The walk cache samples ``wc_off`` in the first cycle of its two-cycle lookup.
 With ``CTRL.enable`` = 0 a walk ends at once with cause 4 and no read.
 Each step issues one AXI read of one 8-byte entry, with ``arid`` equal to the slot number, so each slot has at most one read outstanding.
@@ -513,7 +513,7 @@ They sit in the central channel beside the walker.
 ``cfg_*`` from slice 0 passes one register stage each way in the central channel.
 The register block answers each access in the cycle after it arrives, with the value after the access or with ``cfg_rfault`` for an undefined index or a write to a read-only register.
 A change of ``PT_BASE``, ``CTRL.enable`` or ``CTRL.wc_off`` applies to walks that start after the write, because the walker reads them at the start of a walk.
-``wc_off`` (release 1.4) is one more register on the settings clock gate beside ``enable``.
+``wc_off`` is one more register on the settings clock gate beside ``enable``.
 A change of ``PT_BASE`` leaves the walk cache as it is, so its PASID-table entries still point into the old table until software writes ``WC_FLUSH``.
 ``cfg_rvalid`` of slices 1 to 7 is tied to 0.
 
@@ -1203,7 +1203,7 @@ Its runs are named by their plusargs.
    * - ``test=rsp_stall``
      - ``rsp_ready`` held low while ``MT_ENTRIES`` walks finish
    * - ``test=walkcache``
-     - W = 0 and XD = 1 at upper levels, walks of neighbouring pages through the walk cache; in release 1.4 also ``CTRL.wc_off``: every read of each walk from the PASID-table entry down, ``CNT_WC_HITS``, walk-cache hits again once the bit is cleared, and writes of the bit with walks in flight
+     - W = 0 and XD = 1 at upper levels, walks of neighbouring pages through the walk cache, and ``CTRL.wc_off``: every read of each walk from the PASID-table entry down, ``CNT_WC_HITS``, walk-cache hits again once the bit is cleared, and writes of the bit with walks in flight
    * - ``test=inval``
      - invalidations during queued fills, parked requests, installed entries with parked requests and ``rsp_ready`` low, back to back; case ``inv_sweep``: the cycles of ``req_ready`` low at idle slices for one, four, five and 256 candidate sets
    * - ``test=faults``
@@ -1227,7 +1227,7 @@ Each finding of the design review is settled in this plan and held by a run.
 A finding stays open until that run shows it.
 Findings L1 to L6 were turned up later by the runs themselves.
 Findings T1 to T9 come from working the reset cases through the split resets; ``test=reset`` shows them in its five reset cases. Findings F1 to F18 come from an independent review of the reset rules; the design review gives each one's fix and the run that shows it, and the table below their state.
-Findings W1 to W5 come from an independent review of the ``wc_off`` change of release 1.4; their bench states are from the ECO's sign-off in run 10.
+Findings W1 to W5 come from an independent review of the ``wc_off`` change; their bench states are from sign-off's bench check in run 11 (``runs/records/release.rst``).
 The bench states are from the twelve top runs in Verilator on the RTL of commit 574f60c, those of T1 to T9 and F1 to F18 from sign-off's bench check on the RTL of commit adc8271; the layout states from the runs named in the README.
 
 .. list-table::
@@ -1432,7 +1432,7 @@ The bench states are from the twelve top runs in Verilator on the RTL of commit 
    * - W1 walk in flight with ``wc_off`` at an invalidation
      - Walk cache, interface
      - ``test=walkcache``, case ``wc_off_inval_in_flight``
-     - shown: passes on the ECO's patched RTL (run 10's sign-off bench), fails on a copy without the no-insert marking
+     - shown: passes, fails on a copy without the no-insert marking
    * - W2 walk in flight with ``wc_off`` at a flush
      - Walk cache, interface
      - ``test=walkcache``, case ``wc_off_flush_in_flight``
