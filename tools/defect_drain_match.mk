@@ -1,5 +1,7 @@
-# Case drain_match: the bench's test=inval on release 1.4's RTL must stop with
-# BENCH FAIL drain_match, and on the current RTL end in BENCH PASS.
+# Case drain_match: the bench's test=inval on release 1.4's RTL must fail the
+# case's own check (a second walk of page P), and on the current RTL end in
+# BENCH PASS. Release 1.4 also fails case inv_sweep of the same run, so the
+# case's check is found by its message, not by the first failure.
 #
 #   make defect-case-drain-match
 
@@ -20,8 +22,8 @@ defect-case-drain-match:
 	@grep "drain_match: offset" $(DRAIN_MATCH_OUT)/base.log | sed -e "s/^/$(DRAIN_MATCH_BASE): /"
 	@grep "drain_match: offset" $(DRAIN_MATCH_OUT)/current.log | sed -e "s/^/current: /"
 	@status=0; \
-	if grep -q "BENCH FAIL drain_match" $(DRAIN_MATCH_OUT)/base.log; then \
-	  echo "$(DRAIN_MATCH_BASE): BENCH FAIL on drain_match, as expected"; \
+	if grep -q "drain_match: page P walked 2 times" $(DRAIN_MATCH_OUT)/base.log && grep -q "BENCH FAIL" $(DRAIN_MATCH_OUT)/base.log; then \
+	  echo "$(DRAIN_MATCH_BASE): BENCH FAIL, with drain_match's second walk, as expected"; \
 	else \
 	  echo "$(DRAIN_MATCH_BASE): no BENCH FAIL on drain_match, expected one; see $(DRAIN_MATCH_OUT)/base.log"; status=1; \
 	fi; \
