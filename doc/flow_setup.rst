@@ -224,6 +224,8 @@ Both levels set each row in a hook ahead of the repair that it governs:
 * the global route row in the global-route hook, for the repair after global routing;
 * the detailed route row in the ECO stage after routing, whose setup aim may be higher, because it keeps the setup slack that the routed layout already has.
 
+At the top the floorplan step's repair applies its row but changes no cell: the top swaps in its scan flops before that repair, so every scan enable hangs on one unbuffered ``scan_en`` net that the repair cannot buffer, and the other register inputs met the row with +127.9 ps in a trial placement. The slice swaps its flops after the repair.
+
 Using the set-up
 ----------------
 
