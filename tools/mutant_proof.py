@@ -25,7 +25,7 @@ STUBS = """// Black boxes of the slice's submodules; written by tools/mutant_pro
   input logic clk, rst_n, pin_rst_n, scan_en, lookup_miss,
   input logic [19:0] lookup_pasid, input logic [35:0] lookup_vpn, input logic [7:0] lookup_id,
   input logic [11:0] lookup_offset, input logic [1:0] lookup_type, output logic lookup_matched,
-  input logic mark_stale, allocate_stale, mark_before, output logic parked_before, stale_walking,
+  input logic mark_stale, allocate_stale, drain, mark_before, output logic parked_before, stale_walking,
   input logic fill_write, input logic [4:0] fill_entry, input logic [39:0] fill_ppn, input logic [1:0] fill_size,
   input logic fill_w, fill_x, fill_fault, input logic [2:0] fill_cause,
   output logic install_valid, output logic [4:0] install_entry, output logic [7:0] install_set,
