@@ -1197,7 +1197,7 @@ Its runs are named by their plusargs.
    * - ``test=refill``
      - one way refilled with several pages, every lookup checked against the reference model
    * - ``test=stream``
-     - one page streamed across its fill cycle, every response checked
+     - one page streamed across its fill cycle, every response checked; case ``walk_order``: an engine streams misses to new pages behind one walk-cache entry for 3,200 cycles at 80 cycles of AXI latency, and its longest wait must stay within ``MT_ENTRIES`` + 1 walks of the walk rate
    * - ``test=pool``
      - slow memory, one page past the pool size and more distinct pages than ``MT_ENTRIES``
    * - ``test=rsp_stall``
@@ -1205,7 +1205,7 @@ Its runs are named by their plusargs.
    * - ``test=walkcache``
      - W = 0 and XD = 1 at upper levels, walks of neighbouring pages through the walk cache, and ``CTRL.wc_off``: every read of each walk from the PASID-table entry down, ``CNT_WC_HITS``, walk-cache hits again once the bit is cleared, and writes of the bit with walks in flight
    * - ``test=inval``
-     - invalidations during queued fills, parked requests, installed entries with parked requests and ``rsp_ready`` low, back to back; case ``inv_sweep``: the cycles of ``req_ready`` low at idle slices for one, four, five and 256 candidate sets
+     - invalidations during queued fills, parked requests, installed entries with parked requests and ``rsp_ready`` low, back to back; case ``inv_sweep``: the cycles of ``req_ready`` low at idle slices for one, four, five and 256 candidate sets, the single sets at 00h, 11h and so on to ffh; case ``drain_match``: a request in an invalidation's drain to a page whose walk is outstanding, with the invalidation 0 to 12 cycles before the first request, walks the page once
    * - ``test=faults``
      - every fault cause, at each level of the walk
    * - ``test=config``
