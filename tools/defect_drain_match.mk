@@ -8,7 +8,9 @@
 DRAIN_MATCH_OUT      = build/defect-drain-match
 DRAIN_MATCH_BASE    ?= 8c2c640
 DRAIN_MATCH_VERILATE = verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -j 3 --top-module atc_top_tb
-DRAIN_MATCH_RUN      = +test=inval +period_ns=1.25 +verilator+error+limit+100
+# Release 1.4 fails case inv_sweep over a hundred times before drain_match runs, so the
+# error limit is raised for the case to be reached
+DRAIN_MATCH_RUN      = +test=inval +period_ns=1.25 +verilator+error+limit+100000
 
 .PHONY: defect-case-drain-match
 defect-case-drain-match:

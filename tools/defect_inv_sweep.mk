@@ -4,7 +4,7 @@
 #   make defect-case-inv-sweep   builds the bench on the RTL and on release
 #                                1.4's RTL (commit 8c2c640), runs test=inval on
 #                                each, and passes when the RTL passes with the
-#                                case's three checks and release 1.4 fails on
+#                                case's 18 checks and release 1.4 fails on
 #                                the case's own check
 
 INV_SWEEP_OUT      = build/defect_inv_sweep
@@ -20,10 +20,10 @@ defect-case-inv-sweep:
 	git archive $(INV_SWEEP_RELEASE) rtl | tar -x -C $(INV_SWEEP_OUT)/release
 	sed -e "s|^rtl/|$(INV_SWEEP_OUT)/release/rtl/|" tb/atc_top_tb.f > $(INV_SWEEP_OUT)/release.f
 	$(INV_SWEEP_VERILATE) -f $(INV_SWEEP_OUT)/release.f --Mdir $(INV_SWEEP_OUT)/bench_release > $(INV_SWEEP_OUT)/release_build.log 2>&1
-	# The RTL passes, with all three checks of the case run
+	# The RTL passes, with all 18 checks of the case run
 	$(INV_SWEEP_OUT)/rtl/Vatc_top_tb $(INV_SWEEP_RUN) > $(INV_SWEEP_OUT)/rtl.log 2>&1; \
 	grep "INVAL CASE inv_sweep" $(INV_SWEEP_OUT)/rtl.log; \
-	if [ $$(grep -c "INVAL CASE inv_sweep .* PASS" $(INV_SWEEP_OUT)/rtl.log) -eq 3 ] && \
+	if [ $$(grep -c "INVAL CASE inv_sweep .* PASS" $(INV_SWEEP_OUT)/rtl.log) -eq 18 ] && \
 	   [ "$$(tail -n 5 $(INV_SWEEP_OUT)/rtl.log | grep -o 'BENCH PASS')" = "BENCH PASS" ]; then \
 	  echo "inv_sweep on the RTL: pass (expected pass)"; \
 	else \
