@@ -64,3 +64,5 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-25 10:04,f41a4f8,atc_top,sign-off,PASS,93.0,0.0,13.0,631,0,0,199004.1,4882.8,83.12,flow 6_report; sign-off report.json,runs/records/release.rst
 2026-12-25 10:54,f41a4f8,atc_top_wc_off,sign-off,PASS (30 checks; frozen 7 of 7; goals 9 of 9),92.7,0.0,13.0,n/a (no global-route stage),0,0,199004.1,4885.3,83.12,eco_report.txt; sign-off report.json,runs/records/eco_wc_off.rst
 2026-12-25 11:56,f41a4f8,atc_top_wc_off,sign-off --release on run 10's layouts,PASS (31 checks; record 21 of 21),92.7,0.0,13.0,n/a (no global-route stage),0,0,199004.1,4885.3,83.12,release_eco_14.log,runs/records/release.rst
+2026-12-25 22:46,"b4333be (layouts of run 11, 155bd99)",atc_slice,sign-off,PASS,55.3,0.0,13.5,959,0,0,20015.4,4943.5,53.77,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-25 23:31,"b4333be (layouts of run 11, 155bd99)",atc_top,sign-off,PASS,75.9,0.0,13.4,981,0,0,199004.1,4977.1,83.17,flow 6_report; sign-off report.json,runs/records/release.rst

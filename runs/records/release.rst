@@ -1,13 +1,14 @@
-Closure and release runs of commits 68a3c73 to f41a4f8
+Closure and release runs of commits 68a3c73 to b4333be
 =======================================================
 
-Ten runs of ``make signoff`` in a fresh clone of the repository, each with an empty build folder at the start.
+Twelve runs of ``make signoff`` in a fresh clone of the repository, each but the twelfth with an empty build folder at the start.
 The clone stood beside the repository's own checkout, so that sign-off's ``lock`` compared the locked limits.
 Release 1.0 records the fourth run.
 The seventh, on commit 3672c2c, is recorded by release 1.1.
 The eighth, on commit e1c4997, gave the same figures, and release 1.2 records it.
 The ninth, on commit 3c70b39, has the slice's M5 straps at 2.7 um; both levels are SIGNOFF PASS, and release 1.3 records it.
-The tenth, on commit f41a4f8, rebuilds release 1.3 and adds the ``wc_off`` ECO of release 1.4 on its top; all three configurations are SIGNOFF PASS, release 1.4 records it, and the README's figures name it.
+The tenth, on commit f41a4f8, rebuilds release 1.3 and adds the ``wc_off`` ECO of release 1.4 on its top; all three configurations are SIGNOFF PASS, and release 1.4 records it.
+The eleventh, on commit 155bd99, lays both levels of release 1.5 out anew; the twelfth, on commit b4333be in the same clone and build folder, finds the layouts' inputs unchanged, runs every check and both whole sign-offs again, and the README's figures name the two.
 
 Inputs since the closure record (``runs/records/closure.rst``)
 --------------------------------------------------------------
@@ -261,6 +262,40 @@ Release run of run 10
 * ``atc_top_wc_off``: SIGNOFF PASS, 31 checks, 56 minutes (11:00 to 11:56 UTC); ``record`` passes 21 of 21 items against the figures that run 10 wrote, ``frozen`` 7 of 7, drc 3 of 3.
 
 The two levels of release 1.3 had their release runs with run 9, on the same layouts. Release 1.4 (tag ``v1.4``) is the commit that records run 10 and this release run. All three configurations are signed off; the top's correlation figure stays open as the README says.
+Run 11, commit 155bd99
+----------------------
+
+Inputs since run 10 that a layout step reads: the slice's RTL (the walk order, the sweep and the drain match of release 1.5, ``runs/records/release_1_5.rst``), ``CTRL.wc_off`` folded into the RTL of both levels, and the placement row of the stage margins in the top's floorplan hook.
+The ECO of release 1.4 is no longer built or signed off. New own checks: the three defect cases and ``eqcheck-top-place``.
+Log: ``release_15.log`` beside the build folder (``build-release15``); own checks in ``build/logs/release_checks.log``.
+It started at 21:04:19 UTC on 2026-12-25 in a fresh clone with an empty build folder and took 76 min 12 s.
+Its driver script was stopped before the make call ended, so the exit status was not written; the log holds one ``FAIL`` line and one ``LISTED`` line.
+
+* ``atc_slice``: SIGNOFF PASS, 28 checks. Setup +55.3 ps (SS, ``rsp_ready`` to the response queue), hold +13.5 ps (FF, between two pool-slot registers), mutants 28 of 30 and 20 of 20, drop 0.626 mV (0.089%).
+* ``atc_top``: SIGNOFF PASS, 29 checks. Setup +75.9 ps, hold +13.4 ps (FF), drop 8.95 mV VDD (1.278%) and 6.19 mV VSS (0.884%), drc 3 of 3, mutants 29 of 30 and 20 of 20.
+* The post-route ECO stages end at +51.5 ps (slice, 44 cells added) and +84.8 ps (top, 192 cells added) of the flow's own setup slack.
+* ``top-correlation`` printed ``LISTED``: 492 of 500 within 10% (494 in runs 9 and 10); ``slice-correlation`` passed with 500 of 500.
+* ``mutant-proofs`` failed: its black box of the miss table lacked the new ``drain`` port, so every proof stopped at elaboration. With the port (commit 13ddd68) straps 4 and 7 prove and strap 0 fails, as they must. Every other own check passed, the three defect cases, ``eqcheck-top-place`` and ``make mutant-cases`` (8 of 8) among them.
+* Slice mutant 9 survived (an inverter of the sweep's candidate test); case ``inv_sweep`` was widened to catch it before run 12 (``tools/README.rst``, section Surviving mutants).
+* CI (``.ci/run``, fresh clone of 155bd99, empty HOME, cores 11 to 14, beside run 11): 16 of 16 steps pass in 1,711 s; ``top-eqcheck-place`` took 70 s.
+
+Run 12, commit b4333be
+----------------------
+
+Inputs since run 11: the bench (case ``inv_sweep`` over sets 00h to ffh), the stub of ``make mutant-proofs``, ``signoff/pending`` and documents; no layout step reads them.
+The run went in the clone and build folder of run 11, after run 11's generated ``runs/`` files were set aside and the clone was moved to b4333be, so every layout step found its inputs unchanged and did nothing.
+Log: ``release_16.log`` beside the build folder.
+It started at 22:31:18 UTC, took 60 min 46 s and ended with exit status 2, from the two own checks below; the layout steps took no time.
+
+* ``atc_slice``: SIGNOFF PASS, 28 checks; every figure as in run 11 but the bench's, mutants 29 of 30 and 20 of 20 (mutant 9 caught by ``test=inval``, mutant 2 the survivor).
+* ``atc_top``: SIGNOFF PASS, 29 checks, with run 11's figures: setup +75.9 ps, hold +13.4 ps, drop 8.95 mV VDD and 6.19 mV VSS, mutants 29 of 30 and 20 of 20.
+* ``top-correlation`` printed ``LISTED`` (492 of 500), ``slice-correlation`` passed.
+* Own checks: ``mutant-proofs`` passed. ``defect-case-inv-sweep`` and ``defect-case-drain-match`` failed on their own expectations, which the widened case ``inv_sweep`` had outrun: the first counted 3 checks of the case where there are now 18, and on release 1.4 the second stopped at Verilator's error limit of 100, reached by ``inv_sweep``, before ``drain_match`` ran. Commit 5eadf67 mends both targets; run in a fresh clone of 5eadf67 (log ``defect_17.log`` beside the build folders), the three defect cases pass. Every other own check passed.
+* Flow figures of the layouts: global-route overflow 959 at the slice and 981 at the top, against 224 and 631 in run 10; detailed routing left no marker at either level (``runs/runs.csv``).
+* CI (``.ci/run``, fresh clone of b4333be, empty HOME, cores 11 to 14, beside run 12): 16 of 16 steps pass in 1,438 s.
+
+``make handoff`` ran after run 12 in the same clone and build folder (23:32 to 23:37 UTC, ``handoff_16.log``): the manifest names commit b4333be with run 12's generated ``runs/`` files as uncommitted changes and lists 132 lines, and every read-back passes. ``make handoff-cases`` (47 s): each of its 10 cases fails as it must.
+«RELEASE_RUN»
 Margins that fell in run 9
 --------------------------
 

@@ -34,6 +34,7 @@ The sweep now takes the lowest candidate above the last swept set each cycle, by
 The flags are read live; installs stop at the invalidation and the drain lets the last one finish, and an assertion checks that no install reaches L1 during the sweep.
 
 Case ``inv_sweep`` of ``test=inval`` measures each channel's run of ``req_ready`` low at idle slices against the specification's N + 7 cycles.
+Its single-set invalidations lie in sets 00h, 11h and so on to ffh, since sign-off's mutants check in run 11 found an inverter of the candidate test that no invalidation in sets 00h and 40h reached (``tools/README.rst``, section Surviving mutants).
 
 .. list-table:: ``req_ready`` low over one invalidation, cycles (case ``inv_sweep``, Verilator)
    :header-rows: 1
@@ -60,7 +61,8 @@ Case ``inv_sweep`` of ``test=inval`` measures each channel's run of ``req_ready`
      - 263
 
 The search costs the slice about 1,450 cells at synthesis and takes out the 256-way read of the large-page flag (slice synthesis on the merged RTL: 25,810 cells against 24,177 for release 1.4 in the same set-up).
-The placed slice stays under the floorplan check's 53%: 52.28% with this mend alone (``make check-floorplan-slice``, a trial build beside the repository).
+The placed slice stays under the floorplan check's 53%: 52.28% with this mend alone (``make check-floorplan-slice``, a trial build beside the repository) and 52.43% with all three in run 11.
+In run 11 the slice's sign-off setup slack is +55.3 ps, against +82.9 ps in run 10; its worst path runs from ``rsp_ready`` into the response queue, not through the search.
 
 A request in the drain started a second walk
 --------------------------------------------
@@ -69,25 +71,30 @@ The L3 match let no stale entry take a request, also in an invalidation's drain.
 A request B accepted before the invalidation, to the page of a request A whose walk was outstanding, then met A's entry already marked stale, allocated a second entry and walked the page again.
 Each entry now has a ``drain_match`` bit, set by the invalidation on entries that were live and not stale, and on entries allocated while it runs, and cleared by a faulting fill; such an entry still matches while the slice is in its drain.
 An entry made stale by a fault or by an earlier invalidation never matches.
-The slice pipeline's Murphi model has the rule, checks that no second walk starts, and keeps release 1.4's rule as the old-rule variant ``OLD_DRAIN_RULE``, which fails on its counterexample in 53 states.
+The slice pipeline's Murphi model has the rule, checks that no second walk starts, and keeps release 1.4's rule as the old-rule variant ``OLD_DRAIN_RULE``, which fails on its counterexample (76 states in ``make model`` on b4333be).
 
 Case ``drain_match`` of ``test=inval`` sends A, a hit and B to one page on channel 1 with A's leaf read held, with the invalidation queued 0 to 12 cycles before A, and counts the reads of the page's leaf word.
 
-.. list-table:: Reads of page P's leaf word (case ``drain_match``)
+.. list-table:: Reads of page P's leaf word (case ``drain_match``, ``make defect-case-drain-match`` on 5eadf67)
    :header-rows: 1
 
    * - Invalidation before A, cycles
      - Release 1.4
      - Release 1.5
    * - 0 to 2
-     - 2
+     - 2 (B taken 2 cycles after A)
      - 1
-   * - 3 and 4 (B taken after the invalidation, so it walks again)
-     - 2
-     - 2
+   * - 3
+     - 2 (B taken 2 cycles after A)
+     - 2 (B taken after the invalidation, so it walks again)
+   * - 4
+     - 2 (B taken after the invalidation)
+     - 2 (the same)
    * - 5 to 12
      - 1
      - 1
+
+Where B is taken relative to the invalidation depends on the bench's timing before the case, so the window moves by a cycle with the runs ahead of it; the case's expectation follows how many cycles after A B was taken.
 
 Flow gaps
 ---------
