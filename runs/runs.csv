@@ -66,3 +66,5 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-25 11:56,f41a4f8,atc_top_wc_off,sign-off --release on run 10's layouts,PASS (31 checks; record 21 of 21),92.7,0.0,13.0,n/a (no global-route stage),0,0,199004.1,4885.3,83.12,release_eco_14.log,runs/records/release.rst
 2026-12-25 22:46,"b4333be (layouts of run 11, 155bd99)",atc_slice,sign-off,PASS,55.3,0.0,13.5,959,0,0,20015.4,4943.5,53.77,flow 6_report; sign-off report.json,runs/records/release.rst
 2026-12-25 23:31,"b4333be (layouts of run 11, 155bd99)",atc_top,sign-off,PASS,75.9,0.0,13.4,981,0,0,199004.1,4977.1,83.17,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-26 00:40,"b4333be (layouts of run 11, 155bd99)",atc_slice,sign-off --release,PASS,55.3,0.0,13.5,n/a,n/a,0,20015.4,4943.5,53.77,sign-off report.json,runs/records/release.rst
+2026-12-26 00:24,"b4333be (layouts of run 11, 155bd99)",atc_top,sign-off --release,PASS,75.9,0.0,13.4,n/a,n/a,0,199004.1,4977.1,83.17,sign-off report.json,runs/records/release.rst

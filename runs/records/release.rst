@@ -295,7 +295,14 @@ It started at 22:31:18 UTC, took 60 min 46 s and ended with exit status 2, from 
 * CI (``.ci/run``, fresh clone of b4333be, empty HOME, cores 11 to 14, beside run 12): 16 of 16 steps pass in 1,438 s.
 
 ``make handoff`` ran after run 12 in the same clone and build folder (23:32 to 23:37 UTC, ``handoff_16.log``): the manifest names commit b4333be with run 12's generated ``runs/`` files as uncommitted changes and lists 132 lines, and every read-back passes. ``make handoff-cases`` (47 s): each of its 10 cases fails as it must.
-«RELEASE_RUN»
+
+Release runs of run 12
+----------------------
+
+``signoff run signoff/atc_top.toml --release -j 8 --out build/signoff_release/atc_top`` ran after ``make handoff-cases``, in the same clone and build folder (log ``release_top_16.log``): SIGNOFF PASS, 30 checks, 47 min 25 s (23:37 to 00:25 UTC); ``record`` passes 22 of 22 items against the figures that run 12 wrote, drc 3 of 3.
+``signoff run signoff/atc_slice.toml --release -j 8 --out build/signoff_release/atc_slice`` followed (log ``release_slice_16.log``): SIGNOFF PASS, 29 checks, 13 min 30 s (00:27 to 00:41 UTC on 2026-12-26); ``record`` passes 21 of 21 items.
+
+Release 1.5 (tag ``v1.5``) is the commit that records runs 11 and 12 and these release runs. Both levels are signed off; the top's correlation figure stays open as the README says.
 Margins that fell in run 9
 --------------------------
 
