@@ -333,6 +333,8 @@ Entry lifetime
 
 An entry is retired only when every lookup that read the SRAM before the install has passed L3 (two cycles after the write) and no pool slot holds its index.
 A request that read the set just before the write misses, finds the entry still live at L3, parks, and is released with the stored result.
+While an invalidation drains, an entry whose drain match bit is set is not freed, whether its install was written or skipped.
+A request of the drain can reach L3 after such an entry's fill and the release of its last parked request, and it must still park on the entry rather than walk the page again.
 The entry cannot be reused for another page while any slot still points to it.
 
 Faults
