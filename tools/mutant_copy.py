@@ -63,8 +63,8 @@ CASES = {
     ],
     "free_race": MISS_TABLE_PORT + miss_table_tie(0) + [
         ("atc_slice_miss_table.sv",
-         "!referenced[entry] && !(lookup_miss && match[entry]);",
-         "!referenced[entry] && !(lookup_miss && match[entry] && !(mutant_here && entry == 16));"),
+         "!referenced[entry] && !(lookup_miss && match[entry])\n",
+         "!referenced[entry] && !(lookup_miss && match[entry] && !(mutant_here && entry == 16))\n"),
     ],
     "retired": MISS_TABLE_PORT + miss_table_tie(0) + [
         ("atc_slice_miss_table.sv",
