@@ -11,6 +11,8 @@ help:
 	@echo "make model        Murphi protocol models (outside CI)"
 	@echo "make checks       own checks of the layouts: floorplan targets, SLVT share, reset in four states"
 	@echo "make check-cases  each own check run on its bad inputs, expected to fail"
+	@echo "make defect-case-walk-order, defect-case-inv-sweep, defect-case-drain-match, defect-case-drain-drop"
+	@echo "                  the bench case of each slice mend on the RTL before the mend, expected to fail, and on the RTL"
 	@echo "make slice-place  slice synthesis, floorplan and placement"
 	@echo "make top-place    top synthesis, floorplan and placement"
 	@echo "make signoff      every result from a clean checkout: both levels to GDS, checks, then the whole sign-off of each level"

@@ -28,7 +28,7 @@ CHECK_STEPS = check-floorplan-slice check-floorplan-top check-vt check-reset-x r
               flat-timing check-cases-slice check-cases-top check-cases-vt check-cases-reset-x check-cases-reset-random \
               check-cases-scan check-cases-flat check-cases-correlate review-cases sync-late-cases mutant-cases mutant-proofs \
               eqcheck eqcheck-bad cell-report clock-reports \
-              defect-case-walk-order defect-case-inv-sweep defect-case-drain-match
+              defect-case-walk-order defect-case-inv-sweep defect-case-drain-match defect-case-drain-drop
 
 # Steps that read the sign-off runs' power files and reports
 AFTER_STEPS = check-ir check-cases-ir check-excerpts signoff-excerpts ir-rows
