@@ -1205,7 +1205,7 @@ Its runs are named by their plusargs.
    * - ``test=walkcache``
      - W = 0 and XD = 1 at upper levels, walks of neighbouring pages through the walk cache, and ``CTRL.wc_off``: every read of each walk from the PASID-table entry down, ``CNT_WC_HITS``, walk-cache hits again once the bit is cleared, and writes of the bit with walks in flight
    * - ``test=inval``
-     - invalidations during queued fills, parked requests, installed entries with parked requests and ``rsp_ready`` low, back to back; case ``inv_sweep``: the cycles of ``req_ready`` low at idle slices for one, four, five and 256 candidate sets, the single sets at 00h, 11h and so on to ffh; case ``drain_match``: a request in an invalidation's drain to a page whose walk is outstanding, with the invalidation 0 to 12 cycles before the first request, walks the page once
+     - invalidations during queued fills, parked requests, installed entries with parked requests and ``rsp_ready`` low, back to back; case ``inv_sweep``: the cycles of ``req_ready`` low at idle slices for one, four, five and 256 candidate sets, the single sets at 00h, 11h and so on to ffh; case ``drain_match``: a request in an invalidation's drain to a page whose walk is outstanding, with the invalidation 0 to 12 cycles before the first request, walks the page once; case ``drain_drop``: a request taken at the edge at which the invalidation reaches the slice, just as the fill of its page's entry releases the entry's one parked request, waits in the skid buffer and reaches L3 after the entry's install is dropped, and must still park on the entry and take its result, so the page walks once (the fill against the invalidation over 8 by 7 offsets, a request taken after the sweep walking again)
    * - ``test=faults``
      - every fault cause, at each level of the walk
    * - ``test=config``
