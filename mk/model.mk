@@ -4,7 +4,7 @@ MURPHI := model/murphi
 
 .PHONY: model model-test
 
-# The four variants with an old rule must fail on their counterexample
+# The five variants with an old rule must fail on their counterexample
 model:
 	sh $(MURPHI)/check.sh messages $(MURPHI)/atc_messages.m pass
 	sh $(MURPHI)/check.sh messages_two_slices $(MURPHI)/atc_messages.m pass \
@@ -21,8 +21,11 @@ model:
 	  'fault answered to a request accepted after the faulting fill' \
 	  's/OLD_FAULT_RULE: false;/OLD_FAULT_RULE: true;/'
 	sh $(MURPHI)/check.sh slice_pipeline_old_drain_rule $(MURPHI)/atc_slice_pipeline.m \
-	  'second walk for a page whose walk is outstanding' \
+	  'second walk of a page in the drain' \
 	  's/OLD_DRAIN_RULE: false;/OLD_DRAIN_RULE: true;/'
+	sh $(MURPHI)/check.sh slice_pipeline_old_free_rule $(MURPHI)/atc_slice_pipeline.m \
+	  'second walk of a page in the drain' \
+	  's/OLD_FREE_RULE: false;/OLD_FREE_RULE: true;/'
 
 model-test:
 	python3 model/test_atc_model.py

@@ -11,9 +11,11 @@ const
   -- OLD_STALE_RULE: an invalidation marks stale only entries not yet written.
   -- OLD_FAULT_RULE: a faulting fill leaves its entry open to new requests.
   -- OLD_DRAIN_RULE: a stale entry takes no request, also in the drain (release 1.4).
+  -- OLD_FREE_RULE: the drain frees an entry it still offers once no pool slot holds it (release 1.5).
   OLD_STALE_RULE: false;
   OLD_FAULT_RULE: false;
   OLD_DRAIN_RULE: false;
+  OLD_FREE_RULE: false;
 
 type
   Page: 0..PAGES-1;
@@ -81,6 +83,9 @@ var
   inv_state: InvalidationState;
   inv_page: Page;
   drain_pending: boolean;
+
+  -- Checker only: the drain freed an entry of the page that it offered
+  drain_freed: array [Page] of boolean;
 
 -- Helpers
 
@@ -169,12 +174,19 @@ begin
   return false;
 end;
 
--- An entry takes a request at L3 when it is live and not stale, or in the drain
--- when the current invalidation made it stale
+-- Live entry that the drain offers: made stale by the current invalidation or
+-- allocated in its drain, and not faulted
+function offered(e: Entry): boolean;
+begin
+  return entries[e].state != E_FREE & inv_state = I_DRAIN & entries[e].drain_match;
+end;
+
+-- An entry takes a request at L3 when it is live and not stale, or when the drain
+-- offers it
 function matches(e: Entry; p: Page): boolean;
 begin
   return entries[e].state != E_FREE & entries[e].page = p
-    & (!entries[e].stale | (inv_state = I_DRAIN & entries[e].drain_match & !OLD_DRAIN_RULE));
+    & (!entries[e].stale | (offered(e) & !OLD_DRAIN_RULE));
 end;
 
 -- Response FIFO write; the data, stale and fault checks
@@ -216,6 +228,9 @@ begin
   inv_state := I_IDLE;
   undefine inv_page;
   drain_pending := false;
+  for p: Page do
+    drain_freed[p] := false;
+  endfor;
 end;
 
 -- One clock cycle. offer: page requested (PAGES: none). fill: entry whose walk
@@ -296,11 +311,14 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
           endif;
         endfor;
         if !matched then
+          -- A request in the drain was accepted before the invalidation, so its page
+          -- is walked once, whatever became of the entry that the drain offered
           for e: Entry do
-            assert !(entries[e].state = E_WALKING & entries[e].page = l3.page
-                     & (!entries[e].stale | (inv_state = I_DRAIN & entries[e].drain_match)))
+            assert !(entries[e].state = E_WALKING & entries[e].page = l3.page & !entries[e].stale)
               "second walk for a page whose walk is outstanding";
+            assert !(offered(e) & entries[e].page = l3.page) "second walk of a page in the drain";
           endfor;
+          assert !(inv_state = I_DRAIN & drain_freed[l3.page]) "second walk of a page in the drain";
           allocated := false;
           for e: Entry do
             if !allocated & entries[e].state = E_FREE then
@@ -380,10 +398,16 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
       install_count := install_count - 1;
     endif;
 
-    -- Free entries that no pool slot holds, one cycle after their write
+    -- Free entries that no pool slot holds, one cycle after their write. The drain
+    -- keeps the entries it offers, because a request accepted before the invalidation
+    -- can still reach L3 after the entry's install was dropped.
     for e: Entry do
       if !written[e] & !held_by_pool(e)
-         & (entries[e].state = E_INSTALLED | (entries[e].state = E_FILLED & (entries[e].stale | entries[e].fault))) then
+         & (entries[e].state = E_INSTALLED | (entries[e].state = E_FILLED & (entries[e].stale | entries[e].fault)))
+         & (OLD_FREE_RULE | !offered(e)) then
+        if offered(e) then
+          drain_freed[entries[e].page] := true;
+        endif;
         clear_entry(e);
       endif;
     endfor;
@@ -497,6 +521,9 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
     -- Drained and swept
     if inv_state = I_DRAIN & in_flight() = 0 & invalidate = PAGES then
       inv_state := I_SWEEP;
+      for p: Page do
+        drain_freed[p] := false;
+      endfor;
     endif;
 
     -- Drained pulse once stale walks filled and earlier responses taken
