@@ -83,6 +83,7 @@ var
   inv_state: InvalidationState;
   inv_page: Page;
   drain_pending: boolean;
+  head_ready: boolean;
 
   -- Checker only: the drain freed an entry of the page that it offered
   drain_freed: array [Page] of boolean;
@@ -160,10 +161,18 @@ begin
   return false;
 end;
 
+-- A parked request can leave once its entry holds a result, before or after the install
 function releasable(e: Entry): boolean;
 begin
-  return entries[e].state = E_INSTALLED
-    | (entries[e].state = E_FILLED & (entries[e].stale | entries[e].fault));
+  return entries[e].state = E_FILLED | entries[e].state = E_INSTALLED;
+end;
+
+function queued(e: Entry): boolean;
+begin
+  for k: 0..ENTRIES-1 do
+    if k < install_count & install_queue[k] = e then return true; endif;
+  endfor;
+  return false;
 end;
 
 function release_pending(): boolean;
@@ -228,6 +237,7 @@ begin
   inv_state := I_IDLE;
   undefine inv_page;
   drain_pending := false;
+  head_ready := false;
   for p: Page do
     drain_freed[p] := false;
   endfor;
@@ -258,6 +268,7 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
   var found: boolean;
   var next_l2: Stage;
   var reserved: 0..5;
+  var loading: boolean;
   begin
     accepted := req_ready & offer != PAGES;
     l3_wrote := false;
@@ -362,8 +373,12 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
       endfor;
     endif;
 
-    -- SRAM write slot: an empty L1 installs the queue head
-    if !l1_busy & inv_state != I_SWEEP & install_count > 0 then
+    -- SRAM write slot: an empty L1 installs the queue head. The head register
+    -- loads in the cycle after a fill is queued, so the install comes two cycles
+    -- after the fill at the earliest, and a release can go first.
+    loading := !head_ready & install_count > 0;
+    if head_ready & !l1_busy & inv_state != I_SWEEP & install_count > 0 then
+      head_ready := false;
       head := install_queue[0];
       if entries[head].state = E_FILLED & !entries[head].stale & !entries[head].fault then
         found := false;
@@ -397,13 +412,18 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
       undefine install_queue[ENTRIES-1];
       install_count := install_count - 1;
     endif;
+    if loading then
+      head_ready := true;
+    endif;
 
-    -- Free entries that no pool slot holds, one cycle after their write. The drain
-    -- keeps the entries it offers, because a request accepted before the invalidation
-    -- can still reach L3 after the entry's install was dropped.
+    -- Free entries that no pool slot holds, one cycle after their write, or once the
+    -- queue head dropped them. The drain keeps the entries it offers, because a request
+    -- accepted before the invalidation can still reach L3 after the entry's install was
+    -- dropped.
     for e: Entry do
       if !written[e] & !held_by_pool(e)
-         & (entries[e].state = E_INSTALLED | (entries[e].state = E_FILLED & (entries[e].stale | entries[e].fault)))
+         & (entries[e].state = E_INSTALLED
+            | (entries[e].state = E_FILLED & (entries[e].stale | entries[e].fault) & !queued(e)))
          & (OLD_FREE_RULE | !offered(e)) then
         if offered(e) then
           drain_freed[entries[e].page] := true;
