@@ -11,9 +11,11 @@ const
   -- OLD_STALE_RULE: an invalidation marks stale only entries not yet written.
   -- OLD_FAULT_RULE: a faulting fill leaves its entry open to new requests.
   -- OLD_DRAIN_RULE: a stale entry takes no request, also in the drain (release 1.4).
+  -- OLD_FREE_RULE: the drain frees an entry it still offers once no pool slot holds it (release 1.5).
   OLD_STALE_RULE: false;
   OLD_FAULT_RULE: false;
   OLD_DRAIN_RULE: false;
+  OLD_FREE_RULE: false;
 
 type
   Page: 0..PAGES-1;
@@ -81,6 +83,10 @@ var
   inv_state: InvalidationState;
   inv_page: Page;
   drain_pending: boolean;
+  head_ready: boolean;
+
+  -- Checker only: the drain freed an entry of the page that it offered
+  drain_freed: array [Page] of boolean;
 
 -- Helpers
 
@@ -155,10 +161,18 @@ begin
   return false;
 end;
 
+-- A parked request can leave once its entry holds a result, before or after the install
 function releasable(e: Entry): boolean;
 begin
-  return entries[e].state = E_INSTALLED
-    | (entries[e].state = E_FILLED & (entries[e].stale | entries[e].fault));
+  return entries[e].state = E_FILLED | entries[e].state = E_INSTALLED;
+end;
+
+function queued(e: Entry): boolean;
+begin
+  for k: 0..ENTRIES-1 do
+    if k < install_count & install_queue[k] = e then return true; endif;
+  endfor;
+  return false;
 end;
 
 function release_pending(): boolean;
@@ -169,12 +183,19 @@ begin
   return false;
 end;
 
--- An entry takes a request at L3 when it is live and not stale, or in the drain
--- when the current invalidation made it stale
+-- Live entry that the drain offers: made stale by the current invalidation or
+-- allocated in its drain, and not faulted
+function offered(e: Entry): boolean;
+begin
+  return entries[e].state != E_FREE & inv_state = I_DRAIN & entries[e].drain_match;
+end;
+
+-- An entry takes a request at L3 when it is live and not stale, or when the drain
+-- offers it
 function matches(e: Entry; p: Page): boolean;
 begin
   return entries[e].state != E_FREE & entries[e].page = p
-    & (!entries[e].stale | (inv_state = I_DRAIN & entries[e].drain_match & !OLD_DRAIN_RULE));
+    & (!entries[e].stale | (offered(e) & !OLD_DRAIN_RULE));
 end;
 
 -- Response FIFO write; the data, stale and fault checks
@@ -216,6 +237,10 @@ begin
   inv_state := I_IDLE;
   undefine inv_page;
   drain_pending := false;
+  head_ready := false;
+  for p: Page do
+    drain_freed[p] := false;
+  endfor;
 end;
 
 -- One clock cycle. offer: page requested (PAGES: none). fill: entry whose walk
@@ -243,6 +268,7 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
   var found: boolean;
   var next_l2: Stage;
   var reserved: 0..5;
+  var loading: boolean;
   begin
     accepted := req_ready & offer != PAGES;
     l3_wrote := false;
@@ -296,11 +322,14 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
           endif;
         endfor;
         if !matched then
+          -- A request in the drain was accepted before the invalidation, so its page
+          -- is walked once, whatever became of the entry that the drain offered
           for e: Entry do
-            assert !(entries[e].state = E_WALKING & entries[e].page = l3.page
-                     & (!entries[e].stale | (inv_state = I_DRAIN & entries[e].drain_match)))
+            assert !(entries[e].state = E_WALKING & entries[e].page = l3.page & !entries[e].stale)
               "second walk for a page whose walk is outstanding";
+            assert !(offered(e) & entries[e].page = l3.page) "second walk of a page in the drain";
           endfor;
+          assert !(inv_state = I_DRAIN & drain_freed[l3.page]) "second walk of a page in the drain";
           allocated := false;
           for e: Entry do
             if !allocated & entries[e].state = E_FREE then
@@ -344,8 +373,12 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
       endfor;
     endif;
 
-    -- SRAM write slot: an empty L1 installs the queue head
-    if !l1_busy & inv_state != I_SWEEP & install_count > 0 then
+    -- SRAM write slot: an empty L1 installs the queue head. The head register
+    -- loads in the cycle after a fill is queued, so the install comes two cycles
+    -- after the fill at the earliest, and a release can go first.
+    loading := !head_ready & install_count > 0;
+    if head_ready & !l1_busy & inv_state != I_SWEEP & install_count > 0 then
+      head_ready := false;
       head := install_queue[0];
       if entries[head].state = E_FILLED & !entries[head].stale & !entries[head].fault then
         found := false;
@@ -379,11 +412,22 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
       undefine install_queue[ENTRIES-1];
       install_count := install_count - 1;
     endif;
+    if loading then
+      head_ready := true;
+    endif;
 
-    -- Free entries that no pool slot holds, one cycle after their write
+    -- Free entries that no pool slot holds, one cycle after their write, or once the
+    -- queue head dropped them. The drain keeps the entries it offers, because a request
+    -- accepted before the invalidation can still reach L3 after the entry's install was
+    -- dropped.
     for e: Entry do
       if !written[e] & !held_by_pool(e)
-         & (entries[e].state = E_INSTALLED | (entries[e].state = E_FILLED & (entries[e].stale | entries[e].fault))) then
+         & (entries[e].state = E_INSTALLED
+            | (entries[e].state = E_FILLED & (entries[e].stale | entries[e].fault) & !queued(e)))
+         & (OLD_FREE_RULE | !offered(e)) then
+        if offered(e) then
+          drain_freed[entries[e].page] := true;
+        endif;
         clear_entry(e);
       endif;
     endfor;
@@ -497,6 +541,9 @@ ruleset offer: 0..PAGES; rsp_ready: boolean; fill: 0..ENTRIES; fault: boolean; n
     -- Drained and swept
     if inv_state = I_DRAIN & in_flight() = 0 & invalidate = PAGES then
       inv_state := I_SWEEP;
+      for p: Page do
+        drain_freed[p] := false;
+      endfor;
     endif;
 
     -- Drained pulse once stale walks filled and earlier responses taken
