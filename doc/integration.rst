@@ -366,11 +366,11 @@ The static IR drop limit is 2% of the supply for each rail, from the bumps to th
    * - Top
      - 1.5%
      - M8/M9 mesh from the bumps to the via stacks on each slice's M5 straps
-     - 1.278% VDD (8.95 mV), 0.884% VSS (6.19 mV), run 12
+     - 1.283% VDD (8.98 mV), 0.887% VSS (6.21 mV), run 14
    * - Slice
      - 0.5%
      - M5 straps of 0.12 um, one of each rail every 2.7 um, to the M1 rails
-     - 0.089% (0.626 mV VSS), run 12
+     - 0.096% (0.673 mV VDD), run 14
    * - Package and bumps
      - not part of the 2%
      - the chip's
@@ -482,6 +482,6 @@ Runs
    * - 9
      - ``make signoff`` from a fresh clone with an empty build folder, with the slice's M5 straps at 2.7 um: both levels SIGNOFF PASS (``runs/records/release.rst``, run 9). Only the IR shares above come from it; the other figures of these notes are those of the runs named with them
      - 3c70b39, 2026-12-25 02:06 to 03:42 UTC
-   * - 12
-     - ``make signoff`` on the layouts of release 1.5, which run 11 built from a fresh clone with an empty build folder on 155bd99: both levels SIGNOFF PASS (``runs/records/release.rst``, runs 11 and 12); then ``make handoff`` (132 manifest lines) and ``make handoff-cases`` (10 of 10 fail as they must) on those layouts. Only the IR shares above come from it; the other figures of these notes are those of the runs named with them, on earlier layouts
-     - b4333be, 2026-12-25 22:31 to 23:37 UTC
+   * - 14
+     - ``make signoff`` on the layouts of release 1.6, which run 13 built from a fresh clone with an empty build folder on d6bfd06: both levels SIGNOFF PASS (``runs/records/release.rst``, runs 13 and 14); then ``make handoff`` (132 manifest lines) and ``make handoff-cases`` (10 of 10 fail as they must) on those layouts. Only the IR shares above come from it; the other figures of these notes are those of the runs named with them, on earlier layouts
+     - 732c4d0, 2026-12-26 02:51 to 04:04 UTC

@@ -68,3 +68,9 @@ date,commit,level,stage,verdict,wns_ps,tns_ps,hold_ps,grt_overflow,drc_router,dr
 2026-12-25 23:31,"b4333be (layouts of run 11, 155bd99)",atc_top,sign-off,PASS,75.9,0.0,13.4,981,0,0,199004.1,4977.1,83.17,flow 6_report; sign-off report.json,runs/records/release.rst
 2026-12-26 00:40,"b4333be (layouts of run 11, 155bd99)",atc_slice,sign-off --release,PASS,55.3,0.0,13.5,n/a,n/a,0,20015.4,4943.5,53.77,sign-off report.json,runs/records/release.rst
 2026-12-26 00:24,"b4333be (layouts of run 11, 155bd99)",atc_top,sign-off --release,PASS,75.9,0.0,13.4,n/a,n/a,0,199004.1,4977.1,83.17,sign-off report.json,runs/records/release.rst
+2026-12-26 01:57,d6bfd06,atc_slice,sign-off,PASS,138.0,0.0,13.0,1339,0,0,20015.4,4924.9,53.68,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-26 02:50,d6bfd06,atc_top,sign-off,PASS,106.8,0.0,12.8,859,0,0,199004.1,4980.3,83.17,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-26 03:08,"732c4d0 (layouts of run 13, d6bfd06)",atc_slice,sign-off,PASS,138.0,0.0,13.0,1339,0,0,20015.4,4924.9,53.68,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-26 03:58,"732c4d0 (layouts of run 13, d6bfd06)",atc_top,sign-off,PASS,106.8,0.0,12.8,859,0,0,199004.1,4980.3,83.17,flow 6_report; sign-off report.json,runs/records/release.rst
+2026-12-26 04:57,"732c4d0 (layouts of run 13, d6bfd06)",atc_top,sign-off --release,PASS,106.8,0.0,12.8,n/a,n/a,0,199004.1,4980.3,83.17,sign-off report.json,runs/records/release.rst
+2026-12-26 05:12,"732c4d0 (layouts of run 13, d6bfd06)",atc_slice,sign-off --release,PASS,138.0,0.0,13.0,n/a,n/a,0,20015.4,4924.9,53.68,sign-off report.json,runs/records/release.rst

@@ -1,14 +1,15 @@
-Closure and release runs of commits 68a3c73 to b4333be
+Closure and release runs of commits 68a3c73 to 732c4d0
 =======================================================
 
-Twelve runs of ``make signoff`` in a fresh clone of the repository, each but the twelfth with an empty build folder at the start.
+Fourteen runs of ``make signoff`` in a fresh clone of the repository, each but the twelfth and the fourteenth with an empty build folder at the start.
 The clone stood beside the repository's own checkout, so that sign-off's ``lock`` compared the locked limits.
 Release 1.0 records the fourth run.
 The seventh, on commit 3672c2c, is recorded by release 1.1.
 The eighth, on commit e1c4997, gave the same figures, and release 1.2 records it.
 The ninth, on commit 3c70b39, has the slice's M5 straps at 2.7 um; both levels are SIGNOFF PASS, and release 1.3 records it.
 The tenth, on commit f41a4f8, rebuilds release 1.3 and adds the ``wc_off`` ECO of release 1.4 on its top; all three configurations are SIGNOFF PASS, and release 1.4 records it.
-The eleventh, on commit 155bd99, lays both levels of release 1.5 out anew; the twelfth, on commit b4333be in the same clone and build folder, finds the layouts' inputs unchanged, runs every check and both whole sign-offs again, and the README's figures name the two.
+The eleventh, on commit 155bd99, lays both levels of release 1.5 out anew; the twelfth, on commit b4333be in the same clone and build folder, finds the layouts' inputs unchanged and runs every check and both whole sign-offs again, and release 1.5 records the two.
+The thirteenth, on commit d6bfd06, lays both levels of release 1.6 out anew; the fourteenth, on commit 732c4d0 in the same clone and build folder, finds the layouts' inputs unchanged and runs every check and both whole sign-offs again, and the README's figures name the two.
 
 Inputs since the closure record (``runs/records/closure.rst``)
 --------------------------------------------------------------
@@ -303,6 +304,45 @@ Release runs of run 12
 ``signoff run signoff/atc_slice.toml --release -j 8 --out build/signoff_release/atc_slice`` followed (log ``release_slice_16.log``): SIGNOFF PASS, 29 checks, 13 min 30 s (00:27 to 00:41 UTC on 2026-12-26); ``record`` passes 21 of 21 items.
 
 Release 1.5 (tag ``v1.5``) is the commit that records runs 11 and 12 and these release runs. Both levels are signed off; the top's correlation figure stays open as the README says.
+
+Run 13, commit d6bfd06
+----------------------
+
+Inputs since run 12 that a layout step reads: the slice's RTL, whose miss table keeps the entries that an invalidation's drain offers until the drain ends (``runs/records/release_1_6.rst``).
+Log: ``run13.log`` beside the build folder (``build-release16``); own checks in ``build/logs/release_checks.log``.
+It started at 01:32:48 UTC on 2026-12-26 in a fresh clone with an empty build folder, took 77 min 59 s and ended with exit status 2, from the one own check below; both levels were laid out in 10 minutes.
+
+* ``atc_slice``: SIGNOFF PASS, 28 checks. Setup +138.0 ps (SS), hold +13.0 ps (FF), synthesis 25,834 cells, mutants 29 of 30 and 20 of 20 (survivor 2, the walk order's ``grant_valid``), drop 0.673 mV (0.096%).
+* ``atc_top``: SIGNOFF PASS, 29 checks. Setup +106.8 ps, hold +12.8 ps (FF, between two ``answer_data`` registers of the configuration block), synthesis 17,209 cells, drop 8.98 mV VDD (1.283%, at ``u_slice3``) and 6.21 mV VSS (0.887%, at ``u_slice0``), mutants 29 of 30 and 20 of 20 (survivor 24, ``cfg_before_q`` of slice 7, which ``make mutant-proofs`` proves equivalent).
+* The post-route ECO stages end at +113.8 ps (slice, 48 cells added, setup unchanged) and +83.2 ps (top, from +87.5 ps, 269 cells added) of the flow's own setup slack.
+* ``top-correlation`` printed ``LISTED``: 498 of 500 within 10% (492 in run 11); the two misses, -12.4%, are ``fill_ppn[20]`` of slices 0 and 1, and both meet setup after extraction. ``slice-correlation`` passed with 500 of 500.
+* Own checks: ``mutant-cases`` failed before it built a bench, since the copy of its case ``free_race`` looks for the ``free_now`` line, which the mend carries on to a second line. Commit 7186194 follows the line, and ``make mutant-cases`` then passed 8 of 8 in the repository's checkout. Every other own check passed, the three defect cases of release 1.5 among them.
+
+Run 14, commit 732c4d0
+----------------------
+
+Inputs since run 13: the bench (case ``drain_drop``), the slice pipeline's Murphi model, ``tools/mutant_copy.py``, the defect case ``defect-case-drain-drop``, ``signoff/pending`` and documents; no layout step reads them.
+The run went in the clone and build folder of run 13, after run 13's generated ``runs/`` files were set aside and the clone was moved to 732c4d0, so every layout step found its inputs unchanged and did nothing.
+Log: ``run14.log`` beside the build folder.
+It started at 02:51:05 UTC, took 67 min 58 s and ended with exit status 0; the layout steps took no time.
+
+* ``atc_slice``: SIGNOFF PASS, 28 checks, with run 13's figures: setup +138.0 ps, hold +13.0 ps, drop 0.673 mV, mutants 29 of 30 and 20 of 20 (survivor 2).
+* ``atc_top``: SIGNOFF PASS, 29 checks, with run 13's figures: setup +106.8 ps, hold +12.8 ps, drop 8.98 mV VDD and 6.21 mV VSS, drc 3 of 3, mutants 29 of 30 and 20 of 20 (survivor 24).
+* ``top-correlation`` printed ``LISTED`` (498 of 500), ``slice-correlation`` passed.
+* Own checks: every one passed, among them ``mutant-cases`` (8 of 8), ``mutant-proofs`` (straps 4 and 7 proved, strap 0 failed as it must), the three defect cases of release 1.5, and ``defect-case-drain-drop``, where release 1.5's RTL walks page P twice at 8 of 56 points and the RTL passes.
+* Flow figures of the layouts: global-route overflow 1,339 at the slice and 859 at the top, against 959 and 981 in run 11; detailed routing left no marker at either level (``runs/runs.csv``).
+* CI (``.ci/run``, fresh clone of 732c4d0, empty HOME, cores 11 to 14, beside run 14): 16 of 16 steps pass in 1,585 s.
+
+``make handoff`` ran after run 14 in the same clone and build folder (03:59 to 04:04 UTC, ``handoff_18.log``): the manifest names commit 732c4d0 with run 14's generated ``runs/`` files as uncommitted changes and lists 132 lines, and every read-back passes. ``make handoff-cases`` (41 s): each of its 10 cases fails as it must.
+
+Release runs of run 14
+----------------------
+
+``signoff run signoff/atc_top.toml --release -j 8 --out build/signoff_release/atc_top`` ran after ``make handoff-cases``, in the same clone and build folder (log ``release_top_18.log``): SIGNOFF PASS, 30 checks, 52 min 32 s (04:04 to 04:57 UTC); ``record`` passes 22 of 22 items against the figures that run 14 wrote, drc 3 of 3.
+``signoff run signoff/atc_slice.toml --release -j 8 --out build/signoff_release/atc_slice`` followed (log ``release_slice_18.log``): SIGNOFF PASS, 29 checks, 14 min 56 s (04:57 to 05:12 UTC); ``record`` passes 21 of 21 items.
+
+Release 1.6 (tag ``v1.6``) is the commit that records runs 13 and 14 and these release runs. Both levels are signed off; the top's correlation figure stays open as the README says.
+
 Margins that fell in run 9
 --------------------------
 
