@@ -60,7 +60,7 @@ B in the drain must read P's leaf word once and take E's translation, and B take
    146af64: INVAL CASE drain_drop: fill 0, lead 3, B taken in the drain (handshake 7, gap after handshake 7), 2 reads of P's leaf word, expected 1
    146af64: BENCH FAIL drain_drop: page P walked 2 times with the leaf word let go at 0 and the invalidation 3 cycles later, B taken in the drain
 
-.. list-table:: Case ``drain_drop``, 56 points (``make defect-case-drain-drop`` on 45d7433)
+.. list-table:: Case ``drain_drop``, 56 points (``make defect-case-drain-drop`` in run 14 on 732c4d0, the same on 45d7433)
    :header-rows: 1
 
    * - RTL
